@@ -120,7 +120,7 @@ place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -
 
 # Sensor keep-outs
 # The hard halo keeps rows, and so cells, out. Routing is blocked on M1 to M4 over the sensor and its halo, except
-# for a corridor on M4 in front of its pins.
+# for a corridor on M4 in front of its pins, and V4 is blocked over them but for the supply pins.
 set halo [evpn::dbu $::evpn::sensor_halo]
 odb::dbBox_create $sensor $halo $halo $halo $halo
 lassign [evpn::sensor_keepout] keep_x1 keep_y1 keep_x2 keep_y2
@@ -144,6 +144,35 @@ if {$corridor_y2 < $keep_y2} {
     odb::dbObstruction_create $block $m4 $keep_x1 $corridor_y2 $keep_x2 $keep_y2
 }
 odb::dbObstruction_create $block $m4 $pin_x2 [expr {max($corridor_y1, $keep_y1)}] $keep_x2 [expr {min($corridor_y2, $keep_y2)}]
+
+# V4 is blocked over the keep-out too, but for the sensor's supply pin bars, which are fed from M5 above. M1 to M3
+# are blocked, so M4 in the corridor can then be reached only along its tracks from the halo's west edge, and a
+# track there leads nowhere but to a sensor pin. With V4 open, other nets ran along M4 into the corridor and left it
+# up through V4 (run f08: 39 M4 shapes and 20 V4 cuts of 18 nets).
+set v4 [$tech findLayer V4]
+set v4_open {}
+foreach iterm [$sensor getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        set rect [$iterm getBBox]
+        lappend v4_open [list [[$sensor getBBox] xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+}
+set v4_y $keep_y1
+foreach open_box [lsort -integer -index 1 $v4_open] {
+    lassign $open_box open_x1 open_y1 open_x2 open_y2
+    if {$open_y1 < $v4_y || $open_y2 > $keep_y2} {
+        error "sensor supply pins overlap or leave the keep-out"
+    }
+    if {$open_y1 > $v4_y} {
+        odb::dbObstruction_create $block $v4 $keep_x1 $v4_y $keep_x2 $open_y1
+    }
+    odb::dbObstruction_create $block $v4 $keep_x1 $open_y1 $open_x1 $open_y2
+    odb::dbObstruction_create $block $v4 $open_x2 $open_y1 $keep_x2 $open_y2
+    set v4_y $open_y2
+}
+if {$v4_y < $keep_y2} {
+    odb::dbObstruction_create $block $v4 $keep_x1 $v4_y $keep_x2 $keep_y2
+}
 
 # M7 band
 # The middle third of M7 carries the chip's buses over the block, so neither our signals nor our grid use it.
