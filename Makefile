@@ -192,3 +192,33 @@ signoff-bad:
 	$(MAKE) --no-print-directory check-vdda-drop-bad
 	$(MAKE) --no-print-directory scan-shift-bad
 	$(MAKE) --no-print-directory four-state-bad
+
+# ECO on the routed database: repair against the parasitics that sign-off extracted from the base variant's GDS, an
+# incremental route, then the flow's own final report and GDS steps in the ECO variant, and the whole sign-off run
+# on it. The parasitics are those of the base variant's whole sign-off run (make signoff) unless ECO_SPEF_SLOW and
+# ECO_SPEF_FAST name others, such as the flow's own 6_final.spef.
+.PHONY: eco signoff-eco
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(ECO_VARIANT)
+ECO_SIGNOFF_RUN ?= build/signoff/$(ECO_VARIANT)
+ECO_SPEF_SLOW ?= $(SIGNOFF_RUN)/parasitics/SS.spef
+ECO_SPEF_FAST ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+ECO_HOLD_MARGIN ?= 5
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+eco:
+	test -e $(ECO_SPEF_SLOW) && test -e $(ECO_SPEF_FAST)
+	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/evpn_engine/$(ECO_VARIANT) $(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_9_eco_in.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_9_eco_in.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+
+signoff-eco:
+	status=0; \
+	signoff run signoff/evpn_engine.toml -D variant=$(ECO_VARIANT) --out $(ECO_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks FINAL_ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) || status=1; \
+	exit $$status

@@ -518,8 +518,9 @@ Sensor placement
 
 The thermal map asks for the sensor within 25 um of the block center. Its center is 20 um west of the die center,
 at (189, 186) um, with its pins facing west, so that the VDDA run from the M9 pin west of the M7 middle third stays
-short. It has a 4 um hard halo free of cells, routing blockages on M1 to M4 over the sensor and its halo except where
-wires reach its pins, and no SRAM within 15 um. The nearest macro edge, the west region's
+short. It has a 4 um hard halo free of cells, routing blockages on M1 to M4 over the sensor and its halo except for an M4
+corridor in front of its pins, a V4 blockage over the same area except over its supply pins (so that the corridor's
+tracks can be entered only from the halo's edge and lead only to the pins), and no SRAM within 15 um. The nearest macro edge, the west region's
 inner column at x = 138.1 um, is about 44 um from the sensor. ``sensor_if`` sits just west of the sensor.
 
 Power grid

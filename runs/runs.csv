@@ -9,3 +9,4 @@ f07,5_1_grt,19.9,0.0,9.4,0,,9058,,global route with repair in flow/grt.tcl; cell
 f08,6_final,10.5,0.0,-13.5,0,0,,53.4,routed and signed off whole: setup +10.5 ps at SS; hold -13.5 ps at SS and -11.3 ps at FF (scan inputs); router and antenna clean; 8 SRAMs left without clock by the tree builder
 f09,3_place,114.9,0.0,-245.2,,,8220,52.4,frozen RTL (no FSM extraction) at the fixed 418 x 375 um outline; landing checks and early sign-off pass
 f10,5_1_grt,15.9,0.0,0.5,0,,,,frozen RTL at 418 x 375 um: global route with no overflow; all 21 SRAM clock buffers on the tree; detailed route not started
+e01,5_9_eco (stopped),10.5,0.0,-6.0,,4292,,,ECO trial on f08: 648 cells added; first router iteration 1 h at 4 threads with 30 GiB; stopped when f11's detailed route started

@@ -1,0 +1,119 @@
+# ECO on the routed database: slew, hold and setup repair against sign-off's own extracted parasitics, then an
+# incremental route of the nets whose pins changed. Run through the flow's environment by 'make eco', which copies
+# the routed base variant's 6_1_fill.odb and .sdc into the ECO variant as 5_9_eco_in.*, and the signoff run's
+# parasitics are named by ECO_SPEF_SLOW and ECO_SPEF_FAST. The result is the ECO variant's 6_1_fill.odb and .sdc,
+# from which the flow's own final report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_eco_in.odb 5_9_eco_in.sdc
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rows.tcl]
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+    if {![file exists $::env($variable)]} {
+        error "$variable: $::env($variable) does not exist"
+    }
+    read_spef -corner $corner $::env($variable)
+}
+
+proc eco_figures {label} {
+    utl::info FLW 920 [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, slew violations %d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count]]
+}
+
+# Pins of every net: instance, master, pin and place, to find the nets whose wires no longer fit
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+                               [[$inst getBBox] xMin] [[$inst getBBox] yMin] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+eco_figures "before"
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+set before [net_pins]
+# Fillers out; the routed nets keep their guides for the incremental global route.
+remove_fillers
+global_route -start_incremental
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The hold margin is the ECO's own (ECO_HOLD_MARGIN, in ps): the flow's 15 ps made the f08 trial insert 538
+# buffers for 12 endpoints that sign-off had found failing, and every new cell costs the router work.
+repair_design_helper
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -verbose
+
+# Cells that exist unchanged are locked during legalization, so that only new and resized cells move.
+evpn::onto_rows
+set fixed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+    write_db $::env(RESULTS_DIR)/5_9_eco-dpl-failed.odb
+    error $message
+}
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed are removed; global routing then gives them guides again.
+set after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 921 "ECO: $rerouted nets to route again, [llength [$block getInsts]] cells without fillers against [dict size $masters_before] before"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                  -verbose 1]
+detailed_route {*}$drt_args
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$drt_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+
+# Fill and supplies as in the flow's own fill stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+eco_figures "after, global route parasitics"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_9_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
