@@ -9,51 +9,62 @@ two notice SRAMs and the thermal and voltage sensor as a black box.
 
 ![Routed block, M3 to M7](runs/routed.png)
 
-Run f08 routed on M3 to M7 (scripts/routed_picture.py): the SRAM regions west and east, with the M5 and M6 straps over
+Run f11 routed on M3 to M7 (scripts/routed_picture.py): the SRAM regions west and east, with the M5 and M6 straps over
 them, the signal routes of the band between them, and the M7 keep-out in the middle third of the width.
 
 ## Targets and measured figures
 
-The layout figures come from run f08, built from commit `b755e42` (the flow scripts) and signed off as a whole with
-`signoff run signoff/evpn_engine.toml --record` on commit `404547e`, with the RTL as it stood before the freeze.
-The frozen RTL (commit `adef076` on) has been placed at the fixed outline (run f09) but not yet routed. Paths through
-the SRAMs rest on their typical-only timing views with a 10% derate, so those figures are estimates.
+The layout figures come from run f11: `make signoff NUM_CORES=12` in a clean checkout of commit `e04f671` with an
+empty build/, which built the frozen RTL to GDS and ran the whole `signoff run signoff/evpn_engine.toml`, the own
+checks and their bad cases in one piece (runs/f11_clean_signoff.rst). Paths through the SRAMs rest on their
+typical-only timing views with a 10% derate, so those figures are estimates; so are power and drop, since the SRAMs'
+and the sensor's power is only what their views state.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload |
 | ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload |
 | lookup latency | at most 8 cycles | 8 in every run | signoff bench |
-| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,685 at 5 ways, 46,403 at 4 | ORFS synthesis, variants ways5 and ways4 |
-| cells after routing | | 59,157 without fillers and taps | run f08, scripts/check_floorplan.tcl |
-| setup at SS, func, routed | WNS not negative | +10.5 ps (paths of the 8 unclocked SRAMs untimed) | signoff slack, run f08 |
-| hold at FF, func, routed | WNS not negative | -11.3 ps, 12 endpoints (scan inputs) | signoff slack, run f08 |
-| utilization | 53% | 53.4% (418 x 372 um) | run f08, scripts/check_floorplan.tcl |
-| aspect ratio | 1.0 to 1.3 | 1.12 (418 x 372 um); 1.115 at the frozen 418 x 375 um | run f08 |
-| SLVT share | at most 25% | 7.7% of 59,157 cells | run f08 |
-| sensor centre from die centre | at most 25 um | 20.0 um | run f08 |
-| SRAM clearance to sensor | at least 15 um | 45.6 um | run f08 |
-| no M1 to M4 wire over sensor and halo but to its pins | none | 39 M4 shapes of other nets in the pin corridor | run f08, scripts/check_floorplan.tcl |
-| M7 middle third free | no shape | none | run f08, scripts/check_floorplan.tcl |
-| detailed route | no violation | 0 after 8 iterations, no antenna violation | run f08 |
-| clock insertion at SS (clk, axi_clk) | balanced | mean 439.5 ps and 444.4 ps, port register spread 17 ps at most | make clock-report STAGE=6_final |
+| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL); 46,403 at 4 before the freeze | signoff size, run f11; ORFS synthesis, variant ways4 |
+| cells after routing | | 59,499 without fillers and taps | run f11, scripts/check_floorplan.tcl |
+| setup at SS, func, routed | WNS not negative | +31.8 ps | signoff slack, run f11 |
+| hold, func and shift, routed | WNS not negative | SS and TT pass; -4.8 ps at FF, 8 endpoints (scan_in[9]) | signoff slack, run f11 |
+| slew | at most 320 ps | 10 pins over at SS (worst 386.8 ps), 7 at TT, 6 at FF | signoff electrical, run f11 |
+| clock slew | at most 60 ps | pass | signoff clocks, run f11 |
+| utilization | 53% | 53.0% (418 x 375 um) | run f11, scripts/check_floorplan.tcl |
+| aspect ratio | 1.0 to 1.3 | 1.115 (418 x 375 um) | run f11 |
+| SLVT share | at most 25% | 9.1% of 59,499 cells | run f11 |
+| sensor centre from die centre | at most 25 um | 20.0 um | run f11 |
+| SRAM clearance to sensor | at least 15 um | 46.0 um | run f11 |
+| no M1 to M4 wire over sensor and halo but to its pins | none | none (39 M4 shapes in f08) | run f11, scripts/check_floorplan.tcl |
+| M7 middle third free | no shape | none | run f11, scripts/check_floorplan.tcl |
+| detailed route | no violation | 11 V4 cuts on the sensor's own pins against the keep-out's V4 blockage; no antenna violation | run f11 (router and signoff routing) |
+| DRC, LVS | clean | pass (deck on 320 of 1,596 windows) | signoff drc and lvs, run f11 |
+| clock insertion at SS (clk, axi_clk) | balanced | mean 416.6 ps and 424.1 ps, port register spread 20.9 ps at most | make clock-report STAGE=6_final, run f11 |
+| power | | 92.0 mW (estimate) | signoff power, run f11 |
+| static drop, VDD and VSS | 3% | 4.39% and 4.49%, in the middle of the band | signoff ir, run f11 |
+| static drop, VDDA | 2% | 1.141% (7.19 mV) | scripts/check_vdda_drop.py on signoff ir, run f11 |
 | line and branch coverage | 90% | pass | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | pass, 47 of 50 caught | signoff mutants |
-| static drop, VDD, VSS and VDDA | 3%, VDDA 2% | not measured | signoff power and ir could not run the workload on the final netlist |
+| mutants | 26 of 30, 14 of 20 control | pass | signoff mutants |
 
-### Whole sign-off run on f08
+### Whole sign-off run on f11
 
-`signoff run signoff/evpn_engine.toml --record`, on the f08 database and GDS in func and shift at SS, TT and FF,
-ended `SIGNOFF FAIL` with 18 checks passed. Every miss stands in signoff/pending with its figure.
+`signoff run signoff/evpn_engine.toml`, inside `make signoff` on the f11 database and GDS, in func and shift at SS,
+TT and FF, ended `SIGNOFF FAIL` with 17 checks passed.
 
 | result | checks |
 |---|---|
-| pass | lock, design, bench, coverage, mutants, size, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, exceptions, goals |
-| not applicable | frozen, rebuilt, levels, faults (nothing listed), antenna (the kit has no antenna rules), record (written to runs/signoff.csv) |
-| fail or error | structure, equiv, constrained, gatesim, power, ir (8 SRAMs without a clock); rtl (registers that synthesis folded or recoded); slack (hold at scan inputs); electrical (slew, scan input buffers); clocks (one clock pin at 60.6 ps of slew against 60 at TT) |
+| pass | lock, size, design, placement, bench, coverage, crossings, grid, macros, mutants, parasitics, corners, lvs, exceptions, sdc, drc, goals |
+| not applicable | frozen, rebuilt, levels, faults (nothing listed), antenna (the kit has no antenna rules) |
+| open (every miss in signoff/pending) | slack (hold at FF), electrical (slew; 7 scan outputs without a port buffer) |
+| fail | routing (11 V4 cuts at the sensor pins), ir (VDD and VSS drop); record (setup slack moved by 21.3 ps from f08's record, and power was not yet recorded); structure, equiv, gatesim, power, rtl, clocks, constrained only for the f08 rows of signoff/pending under which nothing failed any more |
 
-The own checks on f08: the floorplan check passes all but keepout_wires, the scan shift simulation passes on the
-final netlist, the four-state simulation passes on the frozen RTL, and `make views` passes all its checks.
+signoff/pending was then rewritten from this run: the stale f08 rows are gone, and each miss of f11 has a row with
+its figure. A second whole run with `--record` renews runs/signoff.csv (see Status for whether it finished).
+
+The own checks on f11 (in `make signoff`): the floorplan check passes every target on the final database, the VDDA
+drop is 1.141% against 2%, the scan shift simulation on the final netlist passes (16 chains, 11,093 flops, sensor
+clock still during shift), and the four-state simulation passes (no control output unknown after reset).
 
 ## Status
 
@@ -63,36 +74,31 @@ Closed:
 - Protocol models (model/, `make model`, outside CI) with their findings in model/FINDINGS.rst.
 - RTL of every unit at full size, the reference model and the self-checking bench (nine runs), passing sign-off's
   bench, coverage and mutants checks; coverage runs in CI.
-- The first pass to GDS: clock trees for clk, axi_clk and sensor_clk with a buffer of its own for each table SRAM
-  and the axi_clk root balanced to clk by script (f06), global route with no overflow and repair at both corners
-  (f07), detailed route with no violation and no antenna violation, fill and GDS (f08). Run records are in runs/.
-- A whole sign-off run in func and shift at SS, TT and FF on the f08 database and GDS, with its misses in
-  signoff/pending and `runs/signoff.csv` recorded.
-- `make signoff` (the flow to GDS, the whole sign-off run, the own checks and their bad cases), `make views` (GDS,
-  LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session, from the SDC without
-  set_driving_cell; all its checks passed on f08), and `make clock-report`.
 - RTL freeze, with the outline fixed at 418 x 375 um (doc/plan.rst, Area and outline, and RTL freeze).
+- Clock trees for clk, axi_clk and sensor_clk with a buffer of its own for each table SRAM, all 21 on the tree, and
+  the axi_clk root balanced to clk by script; global route with no overflow and repair at both corners; detailed
+  route, fill and GDS; all from a clean checkout by `make signoff` (f11).
+- A whole sign-off run in func and shift at SS, TT and FF on the routed database and GDS (f11), with its misses in
+  signoff/pending.
+- The sensor keep-out: no other net's wire on M1 to M4 over the sensor and its halo (f11), since the floorplan
+  blocks V4 there as well.
+- `make views` (GDS, LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session, from the SDC
+  without set_driving_cell): all its checks passed on f11 (VIEWS PASS).
 
 Open (each stands in signoff/pending where sign-off judges it):
-- The tree builder left 8 of the 21 table SRAM clock buffers without a driver in f08, since several stood on one
-  row point. Their SRAMs have no clock, so equiv, gatesim, power and ir fail or cannot run on f08. flow/cts_prepare.tcl
-  now spreads the buffers along the row and flow/cts_tree.tcl stops the flow if any is left unclocked. On the frozen
-  placement (f09) the builder then kept all 22 macro sinks, every SRAM clock buffer is driven, and hold was repaired
-  with 5,383 buffers; the pass is not finished.
-- Hold at the scan inputs (-13.5 ps at SS, 12 endpoints at FF) and 14 scan inputs without a port buffer: the scan
-  inputs are unread in the RTL, so the flow's port buffering passed them by. flow/port_buffers.tcl now buffers them
-  before the clock tree; not yet through a full pass.
-- Slew over the 320 ps limit on 64 pins at SS (worst 365.7 ps), and one register clock pin at 60.6 ps against
-  60 ps at TT. The flow now repairs slew with a 20% margin; not yet through a pass.
-- rtl on f08: 822 of 11,149 registers and 242 SRAM inputs differ from the RTL, since synthesis folded and recoded
-  registers. The RTL changes and the synthesis setting of the freeze remove that (rtl passed on the new synthesized
-  netlist), not yet through layout.
-- The static drop on VDD, VSS and VDDA has no figure yet, since power and ir need the workload to pass on the final
-  netlist.
-- `make signoff` has not yet run in one piece from a clean checkout.
-- Other nets' M4 wires in the sensor's pin corridor (39 shapes), which the floorplan's single M4 corridor lets in.
-- The frozen RTL and outline (418 x 375 um) have been placed (f09, landing checks pass) and globally routed with no
-  overflow, setup +15.9 ps and hold +0.5 ps (f10), but not yet detail-routed or signed off.
+- Hold at FF: -4.8 ps on 8 endpoints fed from scan_in[9], in func and shift. The flow repaired hold with a 15 ps
+  margin at global route (+5.8 ps there), and the detailed route took it below zero.
+- Slew: 10 pins over 320 ps at SS (worst 386.8 ps, inputs of placement buffers on long nets), 7 at TT, 6 at FF.
+- The ECO stage (`make eco`, flow/eco.tcl) is written for the last hold and slew misses but has not completed a
+  round: its trial on f08 (runs/e01_eco_trial.rst) was stopped after the router's first iteration (an hour at 4
+  threads, 30 GiB) when f11's detailed route started beside it.
+- routing: 11 V4 cuts on the sensor's own signal pins, where the router reached them from M5 through the V4
+  blockage of the keep-out. The blockage needs an opening over each signal pin; not yet done.
+- Static drop on VDD (4.39%) and VSS (4.49%) against 3%, in the middle of the band, which has no M7 and is fed
+  sideways on M6. The band's M6 straps need to be denser or wider; not yet done.
+- 7 scan outputs without a port buffer: the chains are stitched after the flow buffers its ports, and
+  flow/port_buffers.tcl buffers only unread inputs.
+- record: runs/signoff.csv holds f08's figures unless the `--record` run of f11 has landed (see the commit log).
 - Mutant survivors that the bars allow but that still want a better test or a proof. In sign-off's draw on the
   frozen RTL, 47 of 50 are caught. A stuck bit in one column compare of MAC way 2's SEC-DED decoder changes the
   corrected data only for double errors, whose word is flagged uncorrectable and never used, so we believe it cannot
@@ -111,8 +117,9 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, rumur
 |---|---|
 | `.ci/run` | the landing test: `make ci` |
 | `make ci` | sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed. Runs f06 to f08 used 8 threads up to global route and 12 for detailed route and the final stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed. Runs f06 to f08 used 8 threads up to global route and 12 for detailed route and the final stage; f11 used 12 throughout |
 | `make signoff` | the flow to GDS, the whole `signoff run`, then the own checks on the final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases; it fails if any part failed |
+| `make eco`, `make signoff-eco` | the ECO stage on the routed database (repair against sign-off's parasitics, incremental route, final report and GDS in the eco variant), then the whole sign-off run and own checks on it; not yet through a full round |
 | `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session |
 | `make clock-report STAGE=...`, `make stage-report STAGE=...` | insertion delay of each clock tree and skew at the port registers; slack, area and cells of a stage |
 | `make check-floorplan` | the floorplan, keep-out, band and scan targets on a placed or routed database (`PLACED_ODB=`) |
@@ -120,8 +127,8 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, rumur
 | `make model` | the Murphi models of the table update protocol |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations |
 
-`make signoff` from a clean checkout has not been run in one piece yet. Going by the stage times of runs f04 to f08
-it takes about four hours at these thread counts: synthesis and placement 45 minutes, clock tree 18, global route
-38, detailed route 103, final stage 10 and the sign-off run about 45.
+`make signoff NUM_CORES=12` ran in one piece from a clean checkout (f11): 4 h 45 min to the end of the sign-off run
+(synthesis and floorplan 5 min, placement 35, clock tree 12, global route 27, detailed route 148, final stage 9, sign-off
+run 48), then the own checks and bad cases.
 
 build/ holds everything generated; nothing in it is committed.
