@@ -93,5 +93,10 @@ SLVT 9.1% of 59,499 cells, sensor 20.0 um from the centre, keepout_wires 0 shape
 free, 16 scan chains of 11,093 flops), and the VDDA drop is 1.141% (7.19 mV, limit 2%), read from sign-off's ir
 figures.
 
+The scan shift simulation on the final netlist passes (16 chains shifted and unloaded, the sensor's clock still
+during shift), the four-state simulation passes, and every bad case of the own checks failed as it must (four routed
+keep-out and band cases, four VDDA cases, three scan cases, one reset case). ``make signoff`` therefore exited 2
+for the sign-off run's verdict alone. ``make views`` on the f11 database afterwards passed all its checks.
+
 Clock trees (``make clock-report STAGE=6_final``), SS: clk mean insertion 416.6 ps, axi_clk 424.1 ps, sensor_clk
 198.7 ps; spread at the port registers 11.2 to 20.9 ps.
