@@ -60,7 +60,9 @@ TT and FF, ended `SIGNOFF FAIL` with 17 checks passed.
 | fail | routing (11 V4 cuts at the sensor pins), ir (VDD and VSS drop); record (setup slack moved by 21.3 ps from f08's record, and power was not yet recorded); structure, equiv, gatesim, power, rtl, clocks, constrained only for the f08 rows of signoff/pending under which nothing failed any more |
 
 signoff/pending was then rewritten from this run: the stale f08 rows are gone, and each miss of f11 has a row with
-its figure. A second whole run with `--record` renews runs/signoff.csv (see Status for whether it finished).
+its figure. A second whole run on the same f11 database and GDS, with the new pending list and `--record` (which
+wrote runs/signoff.csv), ended `SIGNOFF OPEN` with 24 checks passed: everything that fails is on the pending list
+(routing, ir, slack, electrical), and record was not compared since it was being written.
 
 The own checks on f11 (in `make signoff`): the floorplan check passes every target on the final database, the VDDA
 drop is 1.141% against 2%, the scan shift simulation on the final netlist passes (16 chains, 11,093 flops, sensor
@@ -79,7 +81,8 @@ Closed:
   the axi_clk root balanced to clk by script; global route with no overflow and repair at both corners; detailed
   route, fill and GDS; all from a clean checkout by `make signoff` (f11).
 - A whole sign-off run in func and shift at SS, TT and FF on the routed database and GDS (f11), with its misses in
-  signoff/pending.
+  signoff/pending; the second run with `--record` ended `SIGNOFF OPEN` (24 passed, all misses pending) and
+  runs/signoff.csv holds f11's figures.
 - The sensor keep-out: no other net's wire on M1 to M4 over the sensor and its halo (f11), since the floorplan
   blocks V4 there as well.
 - `make views` (GDS, LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session, from the SDC
@@ -98,7 +101,6 @@ Open (each stands in signoff/pending where sign-off judges it):
   sideways on M6. The band's M6 straps need to be denser or wider; not yet done.
 - 7 scan outputs without a port buffer: the chains are stitched after the flow buffers its ports, and
   flow/port_buffers.tcl buffers only unread inputs.
-- record: runs/signoff.csv holds f08's figures unless the `--record` run of f11 has landed (see the commit log).
 - Mutant survivors that the bars allow but that still want a better test or a proof. In sign-off's draw on the
   frozen RTL, 47 of 50 are caught. A stuck bit in one column compare of MAC way 2's SEC-DED decoder changes the
   corrected data only for double errors, whose word is flagged uncorrectable and never used, so we believe it cannot
