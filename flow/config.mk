@@ -95,6 +95,10 @@ export MAX_ROUTING_LAYER = M7
 
 export HOLD_SLACK_MARGIN = 15
 
+# Setup repair aims 30 ps above zero. In f13 global route left +3.9 ps and the routed block read -26.0 ps at sign-off
+# (u_update_engine.decided_way[1] to mac_eng_write_data[576]): detailed route took about 30 ps from that path.
+export SETUP_SLACK_MARGIN = 30
+
 # Repair against estimated wires left 64 pins up to 14% over the 320 ps slew limit once f08 was extracted. At a 20%
 # margin, f11 still had 10 pins up to 387 ps, on 150 um nets that the router laid on M2 and M3 at about 31 ohm/um,
 # with a third more capacitance than estimated. The estimate there was at least 1.5 times short, so repair_design

@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Between the end of hold repair and the end of this stage, legalization (cells moved by up to 48 um) and the
 # incremental route took hold at FF from +15.0 to +5.8 ps (run f11), so hold is repaired once more after them.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 global_route -start_incremental
 evpn::legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
