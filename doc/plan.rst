@@ -517,7 +517,7 @@ Sensor placement
 ----------------
 
 The thermal map asks for the sensor within 25 um of the block center. Its center is 20 um west of the die center,
-at (189, 186) um, with its pins facing west, so that the VDDA run from the M9 pin west of the M7 middle third stays
+at about (189, 187.5) um, with its pins facing west, so that the VDDA run from the M9 pin west of the M7 middle third stays
 short. It has a 4 um hard halo free of cells, routing blockages on M1 to M4 over the sensor and its halo except for an M4
 corridor in front of its pins, a V4 blockage over the same area except over its supply pins (so that the corridor's
 tracks can be entered only from the halo's edge and lead only to the pins), and no SRAM within 15 um. The nearest macro edge, the west region's
@@ -674,7 +674,8 @@ enable is the inverse of ``scan_en``.
 Sign-off targets
 ================
 
-The block is one level, so the whole IR budget belongs to it, and flat timing across a hierarchy does not apply.
+The block has no partitions, so flat timing across a hierarchy does not apply. Its drop limits are its own share,
+measured from its M9 pins, and the chip's drop to those pins comes on top (see doc/integration.rst, IR drop share).
 The targets hold at SS, 0.63 V, 100 C, and hold is checked at FF as well.
 
 .. list-table::

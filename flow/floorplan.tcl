@@ -152,19 +152,20 @@ odb::dbObstruction_create $block $m4 $pin_x2 [expr {max($corridor_y1, $keep_y1)}
 # from M5 through the blockage (run f11: 11 V4 cut shorts), so each signal pin gets an opening 0.12 um tall around
 # its centre, which keeps a cut on the pin 0.048 um from the blockage above and below (V4 spacing 0.034 um). In run
 # f13 that opening ended at the pin's east end, and the router put the cut flush with that end: 2 cut spacing
-# markers, each 0.008 um wide, between the cut and the blockage. The opening now reaches 0.048 um beyond the pin's
-# east end as well. M4 stays blocked there, so no cut can stand beyond the pin.
+# markers, each 0.008 um wide, between the cut and the blockage. The opening now reaches 0.048 um beyond both ends
+# of the pin as well. M4 east of the pins stays blocked, and west of them it is the pins' own corridor.
 set v4 [$tech findLayer V4]
 set v4_open {}
 set signal_half [evpn::dbu 0.06]
-set signal_east [evpn::dbu 0.048]
+set signal_end [evpn::dbu 0.048]
 foreach iterm [$sensor getITerms] {
     set rect [$iterm getBBox]
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         lappend v4_open [list [[$sensor getBBox] xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     } else {
         set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
-        lappend v4_open [list [$rect xMin] [expr {$centre - $signal_half}] [expr {min([$rect xMax] + $signal_east, $keep_x2)}] \
+        lappend v4_open [list [expr {max([$rect xMin] - $signal_end, $keep_x1)}] [expr {$centre - $signal_half}] \
+                              [expr {min([$rect xMax] + $signal_end, $keep_x2)}] \
                               [expr {$centre + $signal_half}]]
     }
 }
