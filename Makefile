@@ -42,7 +42,7 @@ RESIZE_SCRIPTS = flow/place.tcl
 CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/cts.tcl
 GRT_SCRIPTS = flow/rows.tcl flow/grt.tcl
 
-.PHONY: synth floorplan place cts grt route final model ci ci-flow early check-floorplan stage-report clock-report ir-estimate flow-clean
+.PHONY: synth floorplan place cts grt route final model ci ci-flow early check-floorplan stage-report clock-report hold-buffer-report ir-estimate flow-clean
 
 synth:
 	$(ORFS) synth
@@ -138,6 +138,10 @@ ir-estimate:
 clock-report:
 	STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(STAGE)
 
+# Hold buffers of a stage, by what they feed
+hold-buffer-report:
+	STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffer_report.tcl RUN_LOG_NAME_STEM=hold_buffers_$(STAGE)
+
 # Routed keep-out and band cases: each must fail on its own check alone, and wires that the keep-outs allow pass
 .PHONY: check-floorplan-bad check-vdda-drop check-vdda-drop-bad views signoff signoff-checks signoff-checks-layout signoff-bad
 ROUTED_BAD_CASES = routed_keepout_m3:keepout_wires routed_keepout_via:keepout_wires routed_sensor_m4:keepout_wires routed_band_m7:m7_band
@@ -184,7 +188,7 @@ ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 5
-ECO_INPUTS = flow/eco.tcl flow/rows.tcl flow/setup.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+ECO_INPUTS = flow/eco.tcl flow/clock_outliers.tcl flow/rows.tcl flow/setup.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 eco: final
 	@now=$$( (cat $(ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)) | sha1sum | cut -d' ' -f1); \

@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_in.odb 5_9_eco_in.sdc
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] rows.tcl]
+source [file join [file dirname [info script]] clock_outliers.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -52,6 +53,8 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
+evpn::reattach_clock_outliers 50 40
 
 # The hold margin is the ECO's own (ECO_HOLD_MARGIN, in ps): the flow's 15 ps made the f08 trial insert 538
 # buffers for 12 endpoints that sign-off had found failing, and every new cell costs the router work.
