@@ -186,8 +186,10 @@ ECO_VARIANT ?= eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
-ECO_HOLD_MARGIN ?= 5
-ECO_SLEW_MARGIN ?= 5
+# The round routes the whole block again (flow/eco.tcl, ECO_REROUTE), so its repair keeps 10 ps of hold and 10% of
+# slew in hand against the change of every wire.
+ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
 ECO_INPUTS = flow/eco.tcl flow/clock_outliers.tcl flow/rows.tcl flow/setup.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 eco: final

@@ -96,16 +96,37 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-utl::info FLW 921 "ECO: $rerouted nets to route again, [llength [$block getInsts]] cells without fillers against [dict size $masters_before] before"
+utl::info FLW 921 "ECO: $rerouted nets changed, [llength [$block getInsts]] cells without fillers against [dict size $masters_before] before"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, once a new cell or a kept wire
-# beside it takes the pin's last access point (f13: u_mac_lookup.eng_result_raw[221]'s SE, ten minutes into the
-# first iteration). The wires of that pin's net are then removed too and the router runs again, at most
-# ECO_ACCESS_RETRIES times; any other error stops the stage.
+# The router's first iterations rip up and route again every net in the block, kept wires or not, and stopped with
+# DRT-1231 on pins whose kept wires no longer met an access point (f14: the SE pins of
+# u_mac_lookup.eng_result_raw[221] and u_arp_lookup.eng_result_raw[107], and read data pin 22 of an SRAM, one after
+# the other). A stopped run leaves its partial routing in the database, and after three such runs the router ended
+# with 1,645 markers that no iteration touched. So by default (ECO_REROUTE = all) every wire is removed and the block
+# is routed again from a fresh global route, which costs about as long as the first iterations did anyway.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute eq "all" && $rerouted > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    set rerouted [llength [$block getNets]]
+} elseif {$reroute ne "changed"} {
+    error "ECO_REROUTE must be all or changed, not $reroute"
+}
+
+# With ECO_REROUTE = changed, a router run stopped by DRT-1231 can be followed by another once the wires of the
+# named pin's net are removed, at most ECO_ACCESS_RETRIES times (0 by default, since f14's three such runs left the
+# routing broken). Any other error stops the stage.
 proc evpn_eco_route {drt_args} {
     set block [ord::get_db_block]
-    set limit [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 4}]
+    set limit [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 0}]
     for {set try 0} {1} {incr try} {
         if {![catch {detailed_route {*}$drt_args} message]} {
             return
@@ -141,8 +162,7 @@ proc evpn_eco_route {drt_args} {
     }
 }
 
-# The router's first iteration covers the whole block however few nets changed (about an hour at 4 threads on
-# f11), so a round with nothing to repair skips it.
+# A round with nothing to repair skips the router.
 if {$rerouted > 0} {
     set drt_args [list -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
                       -verbose 1]

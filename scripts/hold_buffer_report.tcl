@@ -74,6 +74,7 @@ foreach inst [$block getInsts] {
 # Scan shift pairs: hold buffers on SI paths, against chain neighbours on one clock leaf net
 set same_leaf 0
 set other_leaf 0
+set pairs [dict create same 0 other 0]
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
@@ -90,14 +91,16 @@ foreach inst [$block getInsts] {
         set from [[$source findITerm A] getNet]
         incr steps
     }
-    if {$steps == 0 || $source eq ""} continue
+    if {$source eq "" || [$inst findITerm CLK] eq "NULL"} continue
     set clock_here [[$inst findITerm CLK] getNet]
     set clock_there [$source findITerm CLK]
     if {$clock_there eq "NULL"} continue
     if {[$clock_there getNet] eq $clock_here} {
         incr same_leaf $steps
+        dict incr pairs same
     } else {
         incr other_leaf $steps
+        dict incr pairs other
     }
 }
 
@@ -105,7 +108,8 @@ puts [format "hold buffers: %d (%d fed by a port)" $total $port_fed]
 foreach key [lsort [dict keys $counts]] {
     puts [format "  %-14s %6d" $key [dict get $counts $key]]
 }
-puts [format "on scan_in paths between flops of one clock leaf net: %d; of different leaf nets: %d" $same_leaf $other_leaf]
+puts [format "scan_in paths between flops of one clock leaf net: %d, with %d hold buffers" [dict get $pairs same] $same_leaf]
+puts [format "scan_in paths between flops of different leaf nets: %d, with %d hold buffers" [dict get $pairs other] $other_leaf]
 if {$total == 0} {
     error "no hold buffer found (names hold*): nothing to report"
 }
