@@ -12,6 +12,10 @@ source [file join [file dirname [info script]] clock_outliers.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# The flow's stages bar their cells themselves, and so must this one: without it, f14's round took HB1xp67 delay
+# cells as long-wire buffers (9 slew misses up to 612 ps, one capacitance miss) and HB4xp67 as hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
     if {![file exists $::env($variable)]} {
         error "$variable: $::env($variable) does not exist"
