@@ -386,11 +386,12 @@ result routing_layers [expr {$min_layer eq "M2" && $max_layer eq "M7" && $upper_
     "signals $min_layer to $max_layer, $upper_signal special wires on signal nets"
 
 # Scan chains
-# Each chain is traced from its input port through SI and QN, across any buffers that repair added, to its
-# output port. Chains 0 to 13 run on clk, 14 on axi_clk, 15 on sensor_clk.
+# Each chain is traced from its input port through SI and QN, across any buffers or delay cells (HB*) that repair
+# added, to its output port. Chains 0 to 13 run on clk, 14 on axi_clk, 15 on sensor_clk.
 proc buffer_output {iterm} {
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set master [[$inst getMaster] getName]
+    if {([string match BUF* $master] || [string match HB* $master]) && [[$iterm getMTerm] getName] eq "A"} {
         return [[$inst findITerm Y] getNet]
     }
     return ""
