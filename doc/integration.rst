@@ -7,9 +7,9 @@ block of 418 x 375 um and placed eight times on the chip, once per pipeline. It 
 VDD and VSS from the chip's grid on its M9 straps, and its own sensor supply VDDA from a dedicated bump. It leaves the
 middle third of M7 free over its whole height for the chip's buses.
 
-The figures in these notes come from run f11 (runs/f11_clean_signoff.rst), the latest full pass from a clean
-checkout, unless another run is named. That pass did not sign off (see `Open and estimated items`_), so the views
-that the chip receives will come from the next signed-off run. Where a figure waits for that run, the text says so.
+The figures in these notes come from run f14 (runs/f14_eco_signoff.rst), the latest pass with a whole sign-off run,
+where a figure names f14, and from run f11 (runs/f11_clean_signoff.rst) elsewhere. Neither pass signed off (see
+`Open and estimated items`_), so the views that the chip receives will come from the first signed-off run.
 
 Outline and pins
 ================
@@ -228,18 +228,20 @@ grid 2% to the block's pins.
    * - VDD
      - 3%, 18.9 mV
      - 4.39%, 27.6 mV, in the middle of the band (fails)
-     - to be filled in from that run
+     - f14: 2.23%, 14.1 mV
    * - VSS
      - 3%, 18.9 mV
      - 4.49%, 28.3 mV, in the middle of the band (fails)
-     - to be filled in from that run
+     - f14: 2.41%, 15.2 mV
    * - VDDA
      - 2%, 12.6 mV
      - 1.141%, 7.19 mV (passes)
-     - to be filled in from that run
+     - f14: 1.141%, 7.19 mV
 
 The band between the SRAM regions has no M7, so it is fed sideways on M6 from the M7 straps at its edges, and that is
-where f11 exceeded the limit. The block's share holds only once the next pass meets 3% there.
+where f11 exceeded the limit. The wider M6 straps of f12 to f14 bring the drop within 3%, but at 1.088 um they break
+the deck's M6 width rule (M6.W.2, 0.64 um at most), so the f14 column stands on a grid that must be drawn again.
+The block's share holds only once a grid within the rule meets 3%.
 
 Clocks
 ======
@@ -274,8 +276,9 @@ Hold uncertainty is 8 ps on every clock.
 
 The insertion delay of a clock is its mean arrival at the registers it reaches, counted from the block pin. The
 Liberty views carry each clock's insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
-pin, so the chip's tree can balance the block's registers against its own. The figures below are those of
-``make clock-report STAGE=6_final`` on the routed database.
+pin, so the chip's tree can balance the block's registers against its own. The figures below are the mean, least
+and greatest register arrivals in sign-off's functional timing of f14's ECO variant (its per-register clock
+arrivals at each corner, 10,748 registers on ``clk``, 329 on ``axi_clk`` and 33 on ``sensor_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -286,24 +289,27 @@ pin, so the chip's tree can balance the block's registers against its own. The f
      - TT
      - FF
    * - ``clk``
-     - 416.6 ps (f11)
-     - next signed-off run
-     - next signed-off run
+     - 407.1 ps (390.5 to 436.3)
+     - 318.3 ps (303.6 to 346.3)
+     - 268.7 ps (253.8 to 295.4)
    * - ``axi_clk``
-     - 424.1 ps (f11)
-     - next signed-off run
-     - next signed-off run
+     - 429.9 ps (408.9 to 452.7)
+     - 323.7 ps (303.0 to 346.2)
+     - 262.3 ps (241.0 to 285.3)
    * - ``sensor_clk``
-     - 198.7 ps (f11)
-     - next signed-off run
-     - next signed-off run
+     - 190.3 ps (186.5 to 199.4)
+     - 142.1 ps (138.3 to 150.8)
+     - 115.9 ps (111.9 to 124.4)
 
 The spread of arrivals at the port registers of each clock was 11.2 to 20.9 ps at SS in f11.
 
 ``clk`` and ``axi_clk`` are timed together as synchronous clocks. The ``axi_clk`` tree reaches far fewer registers
 and comes out shallower, so after the trees are built, ``flow/cts_tree.tcl`` puts ``BUFx4_ASAP7_75t_L`` buffers at
 the ``axi_clk`` root, one at a time, until the mean register arrival of ``axi_clk`` at the slow corner is less than
-15 ps earlier than that of ``clk``. In f11 this took 9 buffers, and after routing the two means at SS were 7.5 ps apart. The AXI
+15 ps earlier than that of ``clk``. In f11 this took 9 buffers, and after routing the two means at SS were 7.5 ps apart.
+In sign-off's timing of f14, ``axi_clk`` arrives 22.8 ps after ``clk`` on average at SS and 6.4 ps before it at FF,
+since sign-off extracts the routed trees while the balance was set on estimated wires. Port skew passes at every
+corner. The AXI
 ports therefore get their own clock at the boundary rather than a clock divided inside the block.
 
 Because the two trees are balanced from pin to register, the chip must deliver ``clk`` and ``axi_clk`` to the block
@@ -432,15 +438,15 @@ follow in the same order along the north edge.
      - Flops
    * - 0 to 13
      - ``clk``
-     - next signed-off run
+     - 767 or 768 a chain, 10,744 in all (f14)
    * - 14
      - ``axi_clk``
-     - next signed-off run
+     - 322 (f14)
    * - 15
      - ``sensor_clk``
-     - next signed-off run
+     - 27 (f14)
 
-In f11 the chains held 11,093 scan flops in all. The reset synchronizer flops and the first flop of every
+In f11 and f14 the chains held 11,093 scan flops in all. The reset synchronizer flops and the first flop of every
 synchronizer stay out of the chains.
 
 To shift, the tester raises ``scan_en`` and runs all three clocks at 100 MHz, and every port has 4 ns each way at
@@ -545,24 +551,21 @@ Some of the block's figures rest on views that are not characterized, so they ar
 * Power and IR drop take the SRAMs' and the sensor's power only from their Liberty and the assumed figures (0.8 mW
   for each notice SRAM and 0.4 mW for the sensor), so the 92.0 mW and the drops are estimates.
 
-Run f11 left these misses, which stand in ``signoff/pending`` and must be closed before hand-off:
+Run f14 left these misses, which stand in ``signoff/pending`` and must be closed before hand-off:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - In f11
-   * - Static drop, VDD and VSS
-     - 4.39% and 4.49% against 3%, in the middle of the band. A power grid change is in progress.
-   * - Routing
-     - 11 V4 cuts on the sensor's own signal pins, against the V4 blockage over the sensor keep-out.
-   * - Hold at FF
-     - -4.8 ps on 8 endpoints fed from ``scan_in[9]``, in both modes. SS and TT pass.
+     - In f14
+   * - DRC, M6.W.2
+     - The band's 1.088 um M6 straps exceed the 0.64 um maximum width. The band grid must be drawn again within the
+       rule, and the drop measured again.
    * - Slew
-     - 10 pins over 320 ps at SS (worst 386.8 ps), 7 at TT and 6 at FF.
-   * - Port buffers
-     - 7 scan outputs without a port buffer.
+     - 9 pins over 320 ps at SS (worst 612.2 ps) and 5 at TT, on four write-data nets to the top tier of SRAMs,
+       each through a delay cell that the ECO round took as a long-wire buffer.
+   * - Capacitance
+     - One of those cells drives 31.3 fF against its 23.04 fF limit.
 
-Setup passed at SS with +31.8 ps in f11. The figures of the next signed-off run replace those of f11 in these notes
-where they are marked.
+Setup (+23.6 ps), hold (+1.5 ps), clock slew, routing and the static drop passed in f14's sign-off run.

@@ -13,3 +13,5 @@ e01,5_9_eco (stopped),10.5,0.0,-6.0,,4292,,,ECO trial on f08: 648 cells added; f
 f11,6_final,31.8,0.0,-4.8,0,11,9122,53.0,make signoff from a clean checkout of e04f671: 11 router markers (V4 cuts on the sensor's pins against the keep-out blockage); hold -4.8 ps at FF (scan_in); 10 slew misses; IR VDD 4.39%
 e02,5_9_eco (stopped),31.8,0.0,-4.3,,2093,,,ECO round on f11: 59 cells added and 118 nets rerouted; the router swept the whole block in its first iteration (68 min at 4 threads; 31 GB) and again in its second; stopped for f12's detailed route
 f13,6_final,-26.0,-26.0,-7.8,0,2,,53.1,make signoff from a clean checkout of ca0d673 (ECO round stopped at DRT-1231; sign-off by hand on the base variant): IR VDD 2.23% VSS 2.41% pass; port buffers pass; 2 V4 cut spacing markers at the sensor; 2 slew pins; hold -7.8 ps at FF; setup -26.0 ps; clock slew 133.3 ps at TT
+f14,6_final,26.2,0.0,-8.0,0,0,,53.1,make signoff from a clean checkout of ab28813 (base variant): V4 openings past both pin ends (0 router markers); 30 ps setup margin (setup +26.2 ps); hold -8.0 ps at FF and 2 slew pins and 2 clock slew pins as in f13 (slack/electrical/clocks/routing checks only)
+f14-eco,6_final,23.6,0.0,1.5,0,0,9299,53.1,make eco with 4c455be on f14's base: 4 clock sinks moved to nearer leaves; 84 hold and 33 slew buffers; whole block routed again (first attempt with incremental route stopped 3 times at DRT-1231 and ended with 1645 markers); whole signoff --record: FAIL on drc M6.W.2 (band grid 1.088 um M6 straps); slew 9 pins (612.2 ps) and 1 capacitance from HB1xp67 long-wire buffers (ECO lacked set_dont_use)

@@ -7,79 +7,75 @@ addresses of decapsulated packets, ages them out, reports every MAC table change
 indirect table access over AXI4-Lite. It is one flat ASAP7 block at 1.0 GHz with 21 table SRAMs (`MAC_WAYS` = 5),
 two notice SRAMs and the thermal and voltage sensor as a black box.
 
-![Layout of run f11](runs/layout.png)
+![Layout of run f14](runs/layout.png)
 
-Run f11 (`scripts/layout_picture.py` on its final database): the table SRAM columns west and east, the notice SRAMs,
-the sensor with its keep-out, the outline of the M7 band kept for the chip's buses, and the standard cells as
-density in 4 um squares. Routing is not drawn.
+Run f14 after its ECO round (`scripts/layout_picture.py` on its final database): the table SRAM columns west and
+east, the notice SRAMs, the sensor with its keep-out, the outline of the M7 band kept for the chip's buses, and the
+standard cells as density in 4 um squares. Routing is not drawn.
 
-## Latest run (f13)
+## Status
 
-Run f13 (`make signoff NUM_CORES=12` from a clean checkout of commit `ca0d673`, runs/f13_band_grid_signoff.rst) is
-the latest. Its ECO round stopped at DRT-1231, so the whole sign-off run was made by hand on the base variant. It
-closed three of f11's open classes: static drop VDD 2.23% and VSS 2.41% (limit 3%), port buffers, and 11 V4 cut
-shorts down to 2 V4 cut spacing markers at the sensor. Still open from f13: setup -26.0 ps at SS (1 endpoint), hold
--7.8 ps at FF (scan_in[9], 2 endpoints), 2 slew pins (worst 371.0 ps), clock slew 133.3 ps at TT on 2 pins, and the
-2 V4 markers; signoff/pending lists each. The block is not signed off. The table below still gives f11's figures,
-where f13's differ as above.
+The block is not signed off. The latest pass is f14 (runs/f14_eco_signoff.rst): `make signoff NUM_CORES=12` in a
+clean clone of commit `ab28813` up to the routed base variant, then `make eco` with commit `4c455be` (the same flow
+inputs but the ECO round's scripts), then `signoff run signoff/evpn_engine.toml --record` by hand on the ECO
+variant. That run ended `SIGNOFF FAIL` with 26 checks passed: drc failed on M6.W.2 (the band's 1.088 um M6 straps
+are wider than the 0.64 um the deck allows), and electrical is open on slew (9 pins at SS, worst 612.2 ps) and one
+capacitance miss, both caused by the ECO round itself, which did not apply the flow's don't-use list and took the
+HB1xp67 delay cell as a long-wire buffer. Setup, hold, clock slew, routing, static drop and every functional check
+passed. The fix of the ECO round (commit `83c8be9`) and a band grid within the M6 width rule have not run yet.
 
 ## Targets and measured figures
 
-The layout figures come from run f11: `make signoff NUM_CORES=12` in a clean checkout of commit `e04f671` with an
-empty build/, which built the frozen RTL to GDS and ran the whole `signoff run signoff/evpn_engine.toml`, the own
-checks and their bad cases in one piece (runs/f11_clean_signoff.rst). Paths through the SRAMs rest on their
-typical-only timing views with a 10% derate, so those figures are estimates; so are power and drop, since the SRAMs'
-and the sensor's power is only what their views state.
+The layout figures come from f14's ECO variant and its recorded sign-off run (runs/f14_eco_signoff.rst,
+runs/signoff.csv), the own checks from the same database. Paths through the SRAMs rest on their typical-only timing
+views with a 10% derate, so those figures are estimates; so are power and drop, since the SRAMs' and the sensor's
+power is only what their views state.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload |
 | ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload |
 | lookup latency | at most 8 cycles | 8 in every run | signoff bench |
-| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL); 46,403 at 4 before the freeze | signoff size, run f11; ORFS synthesis, variant ways4 |
-| cells after routing | | 59,499 without fillers and taps | run f11, scripts/check_floorplan.tcl |
-| setup at SS, func, routed | WNS not negative | +31.8 ps | signoff slack, run f11 |
-| hold, func and shift, routed | WNS not negative | SS and TT pass; -4.8 ps at FF, 8 endpoints (scan_in[9]) | signoff slack, run f11 |
-| slew | at most 320 ps | 10 pins over at SS (worst 386.8 ps), 7 at TT, 6 at FF | signoff electrical, run f11 |
-| clock slew | at most 60 ps | pass | signoff clocks, run f11 |
-| utilization | 53% | 53.0% (418 x 375 um) | run f11, scripts/check_floorplan.tcl |
-| aspect ratio | 1.0 to 1.3 | 1.115 (418 x 375 um) | run f11 |
-| SLVT share | at most 25% | 9.1% of 59,499 cells | run f11 |
-| sensor centre from die centre | at most 25 um | 20.0 um | run f11 |
-| SRAM clearance to sensor | at least 15 um | 46.0 um | run f11 |
-| no M1 to M4 wire over sensor and halo but to its pins | none | none (39 M4 shapes in f08) | run f11, scripts/check_floorplan.tcl |
-| M7 middle third free | no shape | none | run f11, scripts/check_floorplan.tcl |
-| detailed route | no violation | 11 V4 cuts on the sensor's own pins against the keep-out's V4 blockage; no antenna violation | run f11 (router and signoff routing) |
-| DRC, LVS | clean | pass (deck on 320 of 1,596 windows) | signoff drc and lvs, run f11 |
-| clock insertion at SS (clk, axi_clk) | balanced | mean 416.6 ps and 424.1 ps, port register spread 20.9 ps at most | make clock-report STAGE=6_final, run f11 |
-| power | | 92.0 mW (estimate) | signoff power, run f11 |
-| static drop, VDD and VSS | 3% | 4.39% and 4.49%, in the middle of the band | signoff ir, run f11 |
-| static drop, VDDA | 2% | 1.141% (7.19 mV) | scripts/check_vdda_drop.py on signoff ir, run f11 |
-| line and branch coverage | 90% | pass | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | pass | signoff mutants |
+| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL) | signoff size, f14 |
+| cells after routing | | 60,714 without fillers and taps | f14 ECO variant, scripts/check_floorplan.tcl |
+| setup at SS, func, routed | WNS not negative | +23.6 ps | signoff slack, f14 |
+| hold, func and shift, routed | WNS not negative | +1.5 ps (SS, TT and FF) | signoff slack, f14 |
+| slew | at most 320 ps | 9 pins over at SS (worst 612.2 ps), 5 at TT, none at FF | signoff electrical, f14 (pending) |
+| capacitance | Liberty limits | 1 pin over (wire19638/Y, 31.3 fF against 23.04) | signoff electrical, f14 (pending) |
+| clock slew | at most 60 ps | pass | signoff clocks, f14 |
+| utilization | 53% | 53.1% (418 x 375 um) | f14, scripts/check_floorplan.tcl |
+| aspect ratio | 1.0 to 1.3 | 1.115 (418 x 375 um) | f14 |
+| SLVT share | at most 25% | 9.0% of 60,714 cells | f14 |
+| sensor centre from die centre | at most 25 um | 20.0 um | f14 |
+| SRAM clearance to sensor | at least 15 um | 46.0 um | f14 |
+| no M1 to M4 wire over sensor and halo but to its pins | none | none | f14, scripts/check_floorplan.tcl |
+| M7 middle third free | no shape | none | f14, scripts/check_floorplan.tcl |
+| detailed route | no violation | 0 router markers, routing check passes | f14 (router and signoff routing) |
+| DRC | no class beyond a stock block's | fails: 136 M6.W.2 markers in the 320 of 1,596 windows sampled (band grid) | signoff drc, f14 (pending) |
+| LVS | clean | pass | signoff lvs, f14 |
+| power | | 92.9 mW (estimate) | signoff power, f14 |
+| static drop, VDD and VSS | 3% | 2.23% and 2.41%, on a grid that fails M6.W.2 | signoff ir, f14 |
+| static drop, VDDA | 2% | 1.141% (7.19 mV) | scripts/check_vdda_drop.py on signoff ir, f14 |
+| line and branch coverage | 90% | lines 1,046 of 1,046; branches 397 of 398 (rtl/update_engine.sv:307 not taken) | signoff coverage, f14 |
+| mutants | at least 85% drawn, 70% control | 29 of 30 drawn caught (96.7%, 2 set aside), 20 of 20 control; the survivor is shown unobservable by `make secded-mutant-check` | signoff mutants, f14 |
 
-### Whole sign-off run on f11
+## Whole sign-off run on f14
 
-`signoff run signoff/evpn_engine.toml`, inside `make signoff` on the f11 database and GDS, in func and shift at SS,
-TT and FF, ended `SIGNOFF FAIL` with 17 checks passed.
+`signoff run signoff/evpn_engine.toml --record` on f14's ECO variant, in func and shift at SS, TT and FF, ended
+`SIGNOFF FAIL` with 26 checks passed and wrote runs/signoff.csv.
 
 | result | checks |
 |---|---|
-| pass | lock, size, design, placement, bench, coverage, crossings, grid, macros, mutants, parasitics, corners, lvs, exceptions, sdc, drc, goals |
-| not applicable | frozen, rebuilt, levels, faults (nothing listed), antenna (the kit has no antenna rules) |
-| open (every miss in signoff/pending) | slack (hold at FF), electrical (slew; 7 scan outputs without a port buffer) |
-| fail | routing (11 V4 cuts at the sensor pins), ir (VDD and VSS drop); record (setup slack moved by 21.3 ps from f08's record, and power was not yet recorded); structure, equiv, gatesim, power, rtl, clocks, constrained only for the f08 rows of signoff/pending under which nothing failed any more |
+| pass | lock, size, structure, placement, design, equiv, bench, coverage, grid, gatesim, macros, crossings, power, parasitics, mutants, slack, corners, lvs, rtl, constrained, exceptions, clocks, sdc, ir, routing, goals |
+| not applicable | frozen, rebuilt, levels, faults (nothing listed), antenna (the kit has no antenna rules), record (written, not compared) |
+| open (in signoff/pending) | electrical (slew and capacitance from the ECO round's HB1xp67 long-wire buffers) |
+| fail | drc (M6.W.2 on the band's M6 straps; now listed in signoff/pending) |
 
-signoff/pending was then rewritten from this run: the stale f08 rows are gone, and each miss of f11 has a row with
-its figure. A second whole run on the same f11 database and GDS, with the new pending list and `--record` (which
-wrote runs/signoff.csv), ended `SIGNOFF OPEN` with 24 checks passed: everything that fails is on the pending list
-(routing, ir, slack, electrical), and record was not compared since it was being written.
+The own checks on the same database: the floorplan check passes every target (its scan tracer now follows HB*
+delay cells too), the VDDA drop is 1.141% against 2%, the scan shift simulation passes (16 chains, 11,093 flops),
+and the four-state simulation passes. Every own check fails on its bad cases as it must.
 
-The own checks on f11 (in `make signoff`): the floorplan check passes every target on the final database, the VDDA
-drop is 1.141% against 2%, the scan shift simulation on the final netlist passes (16 chains, 11,093 flops, sensor
-clock still during shift), and the four-state simulation passes (no control output unknown after reset).
-
-## Status
+## Closed and open
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the design-review table
@@ -88,52 +84,48 @@ Closed:
 - RTL of every unit at full size, the reference model and the self-checking bench (nine runs), passing sign-off's
   bench, coverage and mutants checks; coverage runs in CI.
 - RTL freeze, with the outline fixed at 418 x 375 um (doc/plan.rst, Area and outline, and RTL freeze).
-- Clock trees for clk, axi_clk and sensor_clk with a buffer of its own for each table SRAM, all 21 on the tree, and
-  the axi_clk root balanced to clk by script; global route with no overflow and repair at both corners; detailed
-  route, fill and GDS; all from a clean checkout by `make signoff` (f11).
-- A whole sign-off run in func and shift at SS, TT and FF on the routed database and GDS (f11), with its misses in
-  signoff/pending; the second run with `--record` ended `SIGNOFF OPEN` (24 passed, all misses pending) and
-  runs/signoff.csv holds f11's figures.
-- The sensor keep-out: no other net's wire on M1 to M4 over the sensor and its halo (f11), since the floorplan
-  blocks V4 there as well.
-- `make views` (GDS, LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session, from the SDC
-  without set_driving_cell): all its checks passed on f11 (VIEWS PASS).
+- Static drop on VDD and VSS (f13: the band's own grid), port buffers on every scan output (f13), the V4 cut
+  spacing at the sensor's pins (f14: the openings reach past both ends of each pin), and setup after detailed route
+  (f14: 30 ps of setup margin in repair after the tree and after global route).
+- The ECO round (`make eco`) completes: it moves clock sinks that the tree builder left far from their leaf buffer
+  (f14: 4 registers, which closed the clock slew miss), repairs hold, slew and setup against the base variant's
+  extraction, and routes the whole block again (f14: no router marker, hold +1.5 ps, setup +23.6 ps).
+- A whole sign-off run in func and shift at SS, TT and FF on the ECO variant with `--record` (f14), and the own
+  checks on its database and their bad cases.
 
-Open (each stands in signoff/pending where sign-off judges it):
-- Hold at FF: -4.8 ps on 8 endpoints fed from scan_in[9], in func and shift. The flow repaired hold with a 15 ps
-  margin at global route (+5.8 ps there), and the detailed route took it below zero.
-- Slew: 10 pins over 320 ps at SS (worst 386.8 ps, inputs of placement buffers on long nets), 7 at TT, 6 at FF.
-- The ECO stage (`make eco`, flow/eco.tcl) is written for the last hold and slew misses but has not completed a
-  round: its trial on f08 (runs/e01_eco_trial.rst) was stopped after the router's first iteration (an hour at 4
-  threads, 30 GiB) when f11's detailed route started beside it.
-- routing: 11 V4 cuts on the sensor's own signal pins, where the router reached them from M5 through the V4
-  blockage of the keep-out. The blockage needs an opening over each signal pin; not yet done.
-- Static drop on VDD (4.39%) and VSS (4.49%) against 3%, in the middle of the band, which has no M7 and is fed
-  sideways on M6. The band's M6 straps need to be denser or wider; not yet done.
-- 7 scan outputs without a port buffer: the chains are stitched after the flow buffers its ports, and
-  flow/port_buffers.tcl buffers only unread inputs.
-- Mutant survivors that the bars allow but that still want a better test or a proof. In sign-off's draw on the
-  frozen RTL, 47 of 50 are caught. A stuck bit in one column compare of MAC way 2's SEC-DED decoder changes the
-  corrected data only for double errors, whose word is flagged uncorrectable and never used, so we believe it cannot
-  be seen at the ports, but no proof was run. Two changes to the aging timer's restart after an `AGE_INTERVAL` write
-  survive because the specification does not fix that cycle.
+Open:
+- Slew and capacitance (electrical): 9 pins over 320 ps at SS, 5 at TT, and one output over its capacitance
+  limit, all on four write-data nets to the top tier of SRAMs that run through the ECO round's HB1xp67 buffers. The
+  round now applies the flow's don't-use list (commit `83c8be9`), which has not run. The base variant had 2 slew
+  pins (371.0 ps) on the same nets.
+- DRC M6.W.2: the band's M6 straps (1.088 um) exceed the deck's 0.64 um maximum width. The band grid must be
+  drawn again with straps of 0.64 um or less, and the static drop measured again; until then the drop figures
+  above stand on a grid that fails the deck. This is the third grid for the band (f11 0.544 um straps: drop
+  4.39%; f12 and f13 1.088 um straps: drop 2.23% but M6.W.2).
+- Hold buffers: 6,583 after global route, 3,758 of them on scan shift paths, nearly all between registers on
+  different clock leaf nets (runs/f14_eco_signoff.rst). Chains stitched again in leaf order after the tree should
+  remove most of them; not done.
+- The sensor reset synchronizers sit about 110 um from the sensor clock's leaf buffer (77 to 111 um); their clock
+  pins pass the slew limit, but the placement is poor and stays as it is.
+- Hand-off views, the integration figures of the signed-off run and release 1.0 wait for a signed-off database.
 - The flow's own date tracking of the RTL (ORFS rebuilds synthesis when an RTL file is newer than its netlist) is
   left as it is, so a fresh checkout resynthesizes.
 
 ## Use
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang,
-Verilator, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, rumur for `make model`, and the installed
-`signoff` command, which is the project's sign-off.
+Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, rumur for `make model`,
+and the installed `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the landing test: `make ci` |
 | `make ci` | sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed. Runs f06 to f08 used 8 threads up to global route and 12 for detailed route and the final stage; f11 used 12 throughout |
-| `make signoff` | the flow to GDS, the ECO round on the routed database (`make eco`), the whole `signoff run` on the ECO variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
-| `make eco` | the ECO round: repair of hold and slew against the flow's own extraction (the same as sign-off's), an incremental route of the nets that changed, final report and GDS in the eco variant; redone when the content of its inputs changes, and the router is skipped when nothing changed |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed |
+| `make eco` | the ECO round on the routed base variant: clock sinks far from their leaf buffer moved to a nearer leaf, slew, hold and setup repair against the flow's own extraction, then the whole block routed again from a fresh global route, final report and GDS in the eco variant; redone when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the ECO round, the whole `signoff run` on the ECO variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
+| `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
 | `make secded-mutant-check` | the SEC-DED decoder in its use against the surviving mutant (must match) and an observable one (must differ); in CI |
 | `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF, SDC and one Liberty a corner, each corner in its own session |
 | `make clock-report STAGE=...`, `make stage-report STAGE=...` | insertion delay of each clock tree and skew at the port registers; slack, area and cells of a stage |
@@ -142,8 +134,8 @@ Verilator, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, rumur
 | `make model` | the Murphi models of the table update protocol |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations |
 
-`make signoff NUM_CORES=12` ran in one piece from a clean checkout (f11): 4 h 45 min to the end of the sign-off run
-(synthesis and floorplan 5 min, placement 35, clock tree 12, global route 27, detailed route 148, final stage 9, sign-off
-run 48), then the own checks and bad cases.
+f14 on this machine at 12 threads: synthesis 1 min, floorplan 1, placement 12, clock tree 5, global route 20,
+detailed route 45, fill, report and GDS 4, then the ECO round about 75 minutes (its full route 64), and the sign-off
+run 25 minutes.
 
 build/ holds everything generated; nothing in it is committed.
