@@ -21,7 +21,7 @@ inputs but the ECO round's scripts), then `signoff run signoff/evpn_engine.toml 
 variant. That run ended `SIGNOFF FAIL` with 26 checks passed: drc failed on M6.W.2 (the band's 1.088 um M6 straps
 are wider than the 0.64 um the deck allows), and electrical is open on slew (9 pins at SS, worst 612.2 ps) and one
 capacitance miss, both caused by the ECO round itself, which did not apply the flow's don't-use list and took the
-HB1xp67 delay cell as a long-wire buffer. Setup, hold, clock slew, routing, static drop and every functional check
+HB1xp67 delay cell as a long-wire buffer. Setup, hold, clock slew, routing, the static drop (on that grid) and every functional check
 passed. The fix of the ECO round (commit `83c8be9`) and a band grid within the M6 width rule have not run yet.
 
 ## Targets and measured figures
