@@ -221,13 +221,17 @@ FINAL_VARIANT ?= eco_final
 FINAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(FINAL_VARIANT)
 FINAL_SETUP_MARGIN ?= 10
 FINAL_SLEW_MARGIN ?= 5
-FINAL_HOLD_MARGIN ?= 5
+# Hold: the ECO variant already passes at FF (+0.3 ps in f15), and each new cell is routed among kept wires, so the
+# stage repairs only a miss; f15's trial at a 5 ps margin added 11 hold buffers, three at SRAM data inputs.
+FINAL_HOLD_MARGIN ?= 0
+# Route attempts after the first, each after a DRT-1231 stop (flow/eco_final.tcl)
+FINAL_ROUTE_RETRIES ?= 3
 FINAL_INPUTS = flow/eco_final.tcl flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
 	$(ECO_RESULTS)/6_final.spef $(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt
 ORFS_FINAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FINAL_VARIANT),$(ORFS))
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \
@@ -237,10 +241,17 @@ eco-final: eco
 	cp $(ECO_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/5_10_final_in.odb; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/5_10_final_in.sdc; \
 	cp $(ECO_RESULTS)/1_2_yosys.v $(FINAL_RESULTS)/1_2_yosys.v; \
-	ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
+	attempt=0; \
+	until ECO_FINAL_ATTEMPT=$$attempt ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
 	  ECO_MARKERS=$(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt \
 	  ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN) \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_$$attempt; do \
+	  attempt=$$((attempt + 1)); \
+	  if [ $$attempt -gt $(FINAL_ROUTE_RETRIES) ] || [ ! -s $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt ]; then \
+	    echo "final repairs failed in attempt $$((attempt - 1))"; exit 1; \
+	  fi; \
+	  echo "final repairs: route attempt $$attempt, nets of $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt"; \
+	done; \
 	test -e $(FINAL_RESULTS)/6_1_fill.odb; \
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc; \
 	$(ORFS_FINAL) do-6_report do-gds; \

@@ -6,19 +6,27 @@
 # blockage over the sensor's halo, at (189.43, 177.52) um). This stage repairs what is left against the ECO variant's
 # own extraction and keeps every other wire:
 # - setup by threshold-voltage swaps only, which keep each cell's footprint and pins, so no wire changes;
-# - slew by repair_design, whose new buffers and the nets they split are routed again;
-# - hold by buffers, if the swaps took any hold margin;
+# - slew by a buffer halfway along each net over the limit, whose two halves are routed again;
+# - hold by buffers, only where the swaps or the buffers left a miss below ECO_HOLD_MARGIN;
 # - each router marker of the round by moving the cells of the marker's nets within MARKER_REACH of it two rows away,
 #   the direction away from the marker, and routing their nets again.
 # Unchanged cells stay locked while the new and moved ones are legalized, and the router keeps every routed net.
 # Any marker left stops the stage.
+#
+# The route runs in attempts. The repairs end by writing 5_10_final_route_in.odb, with the changed nets' wires
+# removed and their guides made. The router can stop with DRT-1231 (a pin without an access point) on a net that the
+# repairs did not touch but that it rips up beside a changed one (f15: u_update_engine.found_entry[40]$_DFFE_PP_/D,
+# 27 minutes in). The stage then writes the nets of those pins, with those of earlier attempts, to
+# 5_10_final_retry_nets.N and stops; the next attempt (ECO_FINAL_ATTEMPT = N) loads 5_10_final_route_in.odb,
+# removes those nets' wires as well, so that the router computes their pins' access, and routes again.
 #
 # Run through the flow's environment by 'make eco-final', which copies the ECO variant's 6_1_fill.odb and .sdc into
 # the final variant as 5_10_final_in.*; ECO_SPEF_SLOW and ECO_SPEF_FAST name the ECO variant's extraction and
 # ECO_MARKERS its router report.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_10_final_in.odb 5_10_final_in.sdc
+set attempt [expr {[info exists ::env(ECO_FINAL_ATTEMPT)] ? $::env(ECO_FINAL_ATTEMPT) : 0}]
+load_design [expr {$attempt ? "5_10_final_route_in.odb" : "5_10_final_in.odb"}] 5_10_final_in.sdc
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] rows.tcl]
 
@@ -80,140 +88,192 @@ proc read_markers {file} {
     return $markers
 }
 
-final_figures "before"
-report_check_types -max_slew -violators
-if {![file readable $::env(ECO_MARKERS)]} {
-    error "ECO_MARKERS: no router report $::env(ECO_MARKERS)"
-}
-set markers [read_markers $::env(ECO_MARKERS)]
-utl::info FLW 951 "[llength $markers] router markers in $::env(ECO_MARKERS)"
+if {$attempt == 0} {
+    final_figures "before"
+    report_check_types -max_slew -violators
+    if {![file readable $::env(ECO_MARKERS)]} {
+        error "ECO_MARKERS: no router report $::env(ECO_MARKERS)"
+    }
+    set markers [read_markers $::env(ECO_MARKERS)]
+    utl::info FLW 951 "[llength $markers] router markers in $::env(ECO_MARKERS)"
 
-set before [net_pins]
-set footprints_before [dict create]
-foreach inst [$block getInsts] {
-    dict set footprints_before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
-}
-# The incremental global route tracks the changed nets; without it repair_timing crashed (f15, signal 11).
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
+    set before [net_pins]
+    set footprints_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set footprints_before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
+    }
+    # The incremental global route tracks the changed nets; without it repair_timing crashed (f15, signal 11).
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
 
-# Slew: a buffer halfway between the driver and each load over the limit, that load behind it. repair_design cannot
-# serve here: it builds its trees from the global route, and the guides kept in the ECO variant's database are
-# incomplete for some nets, even after a fresh global route (RSZ-0074 on net11922 in f15).
-set report [sta::with_output_to_variable text { report_check_types -max_slew -violators }]
-set buffered 0
-foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # Slew: a buffer halfway between the driver and each load over the limit, that load behind it. repair_design cannot
+    # serve here: it builds its trees from the global route, and the guides kept in the ECO variant's database are
+    # incomplete for some nets, even after a fresh global route (RSZ-0074 on net11922 in f15).
+    set report [sta::with_output_to_variable text { report_check_types -max_slew -violators }]
+    set buffered 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        set load NULL
+        if {$pin ne ""} {
+            set load [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        }
+        if {$load eq "NULL" || [$load isOutputSignal]} {
+            error "slew violation at $name, which is no load pin of the block"
+        }
+        set net [$load getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "slew violation at $name, on net [$net getName] without a driving cell"
+        }
+        lassign [$driver getAvgXY] found dx dy
+        lassign [$load getAvgXY] found lx ly
+        lassign [evpn::nearest_row_point [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] 0] bx by
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [list $pin] \
+            -location [list [evpn::microns $bx] [evpn::microns $by]] -buffer_name "final_slew_buffer_[incr buffered]"
+        utl::info FLW 954 [format "slew at %s: buffer at (%.1f, %.1f) um, between the driver %s and the load" $name \
+            [evpn::microns $bx] [evpn::microns $by] [[$driver getInst] getName]]
     }
-    set load NULL
-    if {$pin ne ""} {
-        set load [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    }
-    if {$load eq "NULL" || [$load isOutputSignal]} {
-        error "slew violation at $name, which is no load pin of the block"
-    }
-    set net [$load getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    final_figures "after repair, routed parasitics where the wires stay"
+
+    # Cells by the markers
+    set reach [evpn::dbu 2.0]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set moved {}
+    foreach marker $markers {
+        lassign $marker type layer x y nets
+        set mx [evpn::dbu $x]
+        set my [evpn::dbu $y]
+        set acted 0
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "no net $name of the marker at ($x, $y)"
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
+                set box [$inst getBBox]
+                set dx [expr {max([$box xMin] - $mx, 0, $mx - [$box xMax])}]
+                set dy [expr {max([$box yMin] - $my, 0, $my - [$box yMax])}]
+                if {$dx + $dy > $reach} continue
+                set step [expr {$my > ([$box yMin] + [$box yMax]) / 2 ? -2 : 2}]
+                lassign [$inst getLocation] cx cy
+                $inst setLocation $cx [expr {$cy + $step * $row_height}]
+                lappend moved $inst
+                incr acted
+                utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s moved %+d rows" $type $layer $x $y \
+                    [$inst getName] $step]
+            }
+        }
+        if {!$acted} {
+            error "$type on $layer at ($x, $y): no cell of the nets [join $nets] within reach"
         }
     }
-    if {$driver eq ""} {
-        error "slew violation at $name, on net [$net getName] without a driving cell"
-    }
-    lassign [$driver getAvgXY] found dx dy
-    lassign [$load getAvgXY] found lx ly
-    lassign [evpn::nearest_row_point [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] 0] bx by
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [list $pin] \
-        -location [list [evpn::microns $bx] [evpn::microns $by]] -buffer_name "final_slew_buffer_[incr buffered]"
-    utl::info FLW 954 [format "slew at %s: buffer at (%.1f, %.1f) um, between the driver %s and the load" $name \
-        [evpn::microns $bx] [evpn::microns $by] [[$driver getInst] getName]]
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-final_figures "after repair, routed parasitics where the wires stay"
 
-# Cells by the markers
-set reach [evpn::dbu 2.0]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set moved {}
-foreach marker $markers {
-    lassign $marker type layer x y nets
-    set mx [evpn::dbu $x]
-    set my [evpn::dbu $y]
-    set acted 0
-    foreach name $nets {
+    # Cells that exist with the same footprint in the same place are locked during legalization.
+    evpn::onto_rows
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0 &&
+            [dict exists $footprints_before $name] &&
+            [dict get $footprints_before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[catch {detailed_placement -max_displacement {20 20}} message]} {
+        write_db $::env(RESULTS_DIR)/5_10_final-dpl-failed.odb
+        error $message
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Wires of the nets whose pins changed are removed and routed again; threshold-voltage swaps change no pin.
+    set after [net_pins]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    utl::info FLW 953 "$rerouted nets to route again, [llength $moved] cells moved by markers, [llength [$block getInsts]] cells without fillers against [dict size $footprints_before] before"
+    # Guides for the nets to route again; the router keeps the wires of every other net.
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+    write_db $::env(RESULTS_DIR)/5_10_final_route_in.odb
+} else {
+    # A later attempt: the repaired database of the first, and the nets that an earlier attempt's router found
+    # without pin access, whose wires go too. Their guides stay in the database.
+    set retry_file $::env(RESULTS_DIR)/5_10_final_retry_nets.$attempt
+    if {![file readable $retry_file]} {
+        error "attempt $attempt: no $retry_file"
+    }
+    set channel [open $retry_file]
+    set retry_nets [split [string trim [read $channel]] \n]
+    close $channel
+    set rerouted 0
+    foreach name $retry_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "no net $name of the marker at ($x, $y)"
+            error "attempt $attempt: no net $name"
         }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
-            set box [$inst getBBox]
-            set dx [expr {max([$box xMin] - $mx, 0, $mx - [$box xMax])}]
-            set dy [expr {max([$box yMin] - $my, 0, $my - [$box yMax])}]
-            if {$dx + $dy > $reach} continue
-            set step [expr {$my > ([$box yMin] + [$box yMax]) / 2 ? -2 : 2}]
-            lassign [$inst getLocation] cx cy
-            $inst setLocation $cx [expr {$cy + $step * $row_height}]
-            lappend moved $inst
-            incr acted
-            utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s moved %+d rows" $type $layer $x $y \
-                [$inst getName] $step]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
-    if {!$acted} {
-        error "$type on $layer at ($x, $y): no cell of the nets [join $nets] within reach"
-    }
+    utl::info FLW 955 "attempt $attempt: wires of [llength $retry_nets] nets without pin access removed ($rerouted had one)"
+    set rerouted 1
 }
-
-# Cells that exist with the same footprint in the same place are locked during legalization.
-evpn::onto_rows
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0 &&
-        [dict exists $footprints_before $name] &&
-        [dict get $footprints_before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-if {[catch {detailed_placement -max_displacement {20 20}} message]} {
-    write_db $::env(RESULTS_DIR)/5_10_final-dpl-failed.odb
-    error $message
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of the nets whose pins changed are removed and routed again; threshold-voltage swaps change no pin.
-set after [net_pins]
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-utl::info FLW 953 "$rerouted nets to route again, [llength $moved] cells moved by markers, [llength [$block getInsts]] cells without fillers against [dict size $footprints_before] before"
-# Guides for the nets to route again; the router keeps the wires of every other net.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 
 set drc $::env(REPORTS_DIR)/5_10_final_drc.rpt
 file delete -force $drc
 if {$rerouted > 0} {
-    detailed_route -output_drc $drc -verbose 1
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
+                                                       $text] {set pin}]]
+        if {![llength $pins]} {
+            error $message
+        }
+        # The nets of those pins, with those of earlier attempts, for the next attempt
+        set nets [expr {[info exists retry_nets] ? $retry_nets : {}}]
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "DRT-1231 on $pin, which is no connected pin of the block"
+            }
+            lappend nets [[$iterm getNet] getName]
+        }
+        set next $::env(RESULTS_DIR)/5_10_final_retry_nets.[expr {$attempt + 1}]
+        set channel [open $next w]
+        puts $channel [join [lsort -unique $nets] \n]
+        close $channel
+        error "attempt $attempt: DRT-1231 on [join $pins], nets written to $next for the next attempt"
+    }
 }
 # The router writes its report only when it ran; an empty one has no marker.
 set left [expr {[file exists $drc] ? [read_markers $drc] : {}}]
