@@ -213,25 +213,31 @@ eco: final
 	$(ORFS_ECO) do-6_report do-gds; \
 	echo $$now > $(ECO_RESULTS)/eco.inputs
 
-# Last repairs on the ECO variant's routed database against its own extraction, routed incrementally
-# (flow/eco_final.tcl): setup by threshold-voltage swaps, slew and hold by buffers, and each router marker of the
-# round by moving the cells beside it. In f15 its route stopped at DRT-1231 in the second iteration, so it is not
-# part of 'make signoff', and sign-off reads it only with -D variant=eco_final. Redone when its inputs change.
+# Last repairs on the ECO variant's routed database against its own extraction (flow/eco_final.tcl): setup by
+# threshold-voltage swaps, slew and hold by buffers, and each router marker of the round by moving the cells beside
+# it. By default (FINAL_ROUTER = held) flow/eco_final_route.py then routes only the changed nets, with every other
+# wire held as fixed shapes; FINAL_ROUTER = router runs the router on the whole database in attempts instead, which in
+# f15 and f16's first trial stopped at DRT-1231 on an untouched net. Redone when its inputs change.
 FINAL_VARIANT ?= eco_final
 FINAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(FINAL_VARIANT)
-FINAL_SETUP_MARGIN ?= 10
+# Setup: the ECO variant's own extraction and sign-off's differ by a few picoseconds, so the swaps aim above zero.
+FINAL_SETUP_MARGIN ?= 15
 FINAL_SLEW_MARGIN ?= 5
 # Hold: the ECO variant already passes at FF (+0.3 ps in f15), and each new cell is routed among kept wires, so the
 # stage repairs only a miss; f15's trial at a 5 ps margin added 11 hold buffers, three at SRAM data inputs.
 FINAL_HOLD_MARGIN ?= 0
-# Route attempts after the first, each after a DRT-1231 stop (flow/eco_final.tcl)
+FINAL_ROUTER ?= held
+# Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
-FINAL_INPUTS = flow/eco_final.tcl flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
-	$(ECO_RESULTS)/6_final.spef $(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt
+FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
+	$(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.spef $(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt
 ORFS_FINAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FINAL_VARIANT),$(ORFS))
+FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
+	ECO_MARKERS=$(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt \
+	ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN)
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \
@@ -241,17 +247,22 @@ eco-final: eco
 	cp $(ECO_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/5_10_final_in.odb; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/5_10_final_in.sdc; \
 	cp $(ECO_RESULTS)/1_2_yosys.v $(FINAL_RESULTS)/1_2_yosys.v; \
-	attempt=0; \
-	until ECO_FINAL_ATTEMPT=$$attempt ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
-	  ECO_MARKERS=$(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt \
-	  ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN) \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_$$attempt; do \
-	  attempt=$$((attempt + 1)); \
-	  if [ $$attempt -gt $(FINAL_ROUTE_RETRIES) ] || [ ! -s $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt ]; then \
-	    echo "final repairs failed in attempt $$((attempt - 1))"; exit 1; \
-	  fi; \
-	  echo "final repairs: route attempt $$attempt, nets of $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt"; \
-	done; \
+	if [ "$(FINAL_ROUTER)" = held ]; then \
+	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
+	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route; \
+	  cp $(FINAL_RESULTS)/5_10_final_in.sdc $(FINAL_RESULTS)/6_1_fill.sdc; \
+	else \
+	  attempt=0; \
+	  until ECO_FINAL_ATTEMPT=$$attempt $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl \
+	    RUN_LOG_NAME_STEM=5_10_final_$$attempt; do \
+	    attempt=$$((attempt + 1)); \
+	    if [ $$attempt -gt $(FINAL_ROUTE_RETRIES) ] || [ ! -s $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt ]; then \
+	      echo "final repairs failed in attempt $$((attempt - 1))"; exit 1; \
+	    fi; \
+	    echo "final repairs: route attempt $$attempt, nets of $(FINAL_RESULTS)/5_10_final_retry_nets.$$attempt"; \
+	  done; \
+	fi; \
 	test -e $(FINAL_RESULTS)/6_1_fill.odb; \
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc; \
 	$(ORFS_FINAL) do-6_report do-gds; \
@@ -311,3 +322,23 @@ bench-window-bad:
 	  grep -q "^BENCH_WINDOW PASS: the window check, and nothing else, fails on $$case" build/bench_bad/$$case.log \
 	    || exit 1; \
 	done
+
+# The held route of the last repairs (flow/eco_final_route.py) on the flow's gcd design: routed clean with its
+# changed nets, and stopped when the router runs only its first iteration and leaves markers on them.
+.PHONY: eco-final-route-trial
+TRIAL_DIR ?= $(CURDIR)/build/eco_final_route_trial
+TRIAL_FILL = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+eco-final-route-trial:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(TRIAL_DIR)/gcd NUM_CORES=2 route
+	rm -rf $(TRIAL_DIR)/res $(TRIAL_DIR)/rep; mkdir -p $(TRIAL_DIR)/rep
+	GCD_ODB=$(TRIAL_DIR)/gcd/results/asap7/gcd/base/5_route.odb TRIAL_DIR=$(TRIAL_DIR) \
+	  openroad -exit -no_splash tests/cases/eco_final_route_gcd.tcl > $(TRIAL_DIR)/prep.log 2>&1
+	RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/good.log 2>&1
+	grep -q 'FLW-0960\] 6_1_fill.odb written' $(TRIAL_DIR)/good.log
+	if DETAILED_ROUTE_END_ITERATION=0 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/bad.log 2>&1; then \
+	  echo "the route stopped after its first iteration passed"; exit 1; fi
+	grep -q 'FLW-0961\] [0-9]* router markers on the changed nets' $(TRIAL_DIR)/bad.log
+	grep -E 'FLW-096' $(TRIAL_DIR)/good.log $(TRIAL_DIR)/bad.log

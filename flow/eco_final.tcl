@@ -5,7 +5,8 @@
 # at SS (367.2 ps at _51617_/A) and one router marker (Metal Spacing on M3 between net _07354_ and the routing
 # blockage over the sensor's halo, at (189.43, 177.52) um). This stage repairs what is left against the ECO variant's
 # own extraction and keeps every other wire:
-# - setup by threshold-voltage swaps only, which keep each cell's footprint and pins, so no wire changes;
+# - setup by threshold-voltage swaps only, which keep each cell's footprint and pins, so no wire changes, made before
+#   the incremental global route opens;
 # - slew by a buffer halfway along each net over the limit, whose two halves are routed again;
 # - hold by buffers, only where the swaps or the buffers left a miss below ECO_HOLD_MARGIN;
 # - each router marker of the round by moving the cells of the marker's nets within MARKER_REACH of it two rows away,
@@ -13,10 +14,13 @@
 # Unchanged cells stay locked while the new and moved ones are legalized, and the router keeps every routed net.
 # Any marker left stops the stage.
 #
-# The route runs in attempts. The repairs end by writing 5_10_final_route_in.odb, with the changed nets' wires
-# removed and their guides made. The router can stop with DRT-1231 (a pin without an access point) on a net that the
-# repairs did not touch but that it rips up beside a changed one (f15: u_update_engine.found_entry[40]$_DFFE_PP_/D,
-# 27 minutes in). The stage then writes the nets of those pins, with those of earlier attempts, to
+# The repairs end by writing 5_10_final_route_in.odb, with the changed nets' wires removed and their guides made, and
+# the list of those nets, 5_10_final_changed_nets. By default (ECO_FINAL_ROUTER = held) the stage stops there and
+# flow/eco_final_route.py routes the changed nets with every other wire held as fixed shapes. With ECO_FINAL_ROUTER =
+# router the router runs here on the whole database instead, in attempts: the router rips up kept wires beside the
+# changed nets and can stop with DRT-1231 (a pin without an access point) on a net that the repairs did not touch
+# (f15 and f16's first trial: u_update_engine.found_entry[40]$_DFFE_PP_/D, in the third iteration, after about 700
+# markers in the first). The stage then writes the nets of those pins, with those of earlier attempts, to
 # 5_10_final_retry_nets.N and stops; the next attempt (ECO_FINAL_ATTEMPT = N) loads 5_10_final_route_in.odb,
 # removes those nets' wires as well, so that the router computes their pins' access, and routes again.
 #
@@ -102,10 +106,66 @@ if {$attempt == 0} {
     foreach inst [$block getInsts] {
         dict set footprints_before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
     }
+    # Setup by threshold-voltage swaps, before the incremental global route opens. repair_timing's swaps inside it
+    # (f15, f16's first trial) made the incremental global route take the swapped cells' nets for changed ones and
+    # remove their wires: 56 nets without a wire, among them clknet_leaf_182_clk_regs, for 7 nets whose pins changed.
+    # Each step takes the worst path and swaps to SLVT its cell of the largest stage delay that is not SLVT yet and
+    # whose output keeps FINAL_SWAP_HOLD_FLOOR of hold slack, so that the faster cell cannot make a hold miss. The
+    # swap keeps the footprint, the pins and the parasitics; the timing is updated after each.
+    set floor [expr {([info exists ::env(FINAL_SWAP_HOLD_FLOOR)] ? $::env(FINAL_SWAP_HOLD_FLOOR) : 20) * 1e-12}]
+    set limit [expr {[info exists ::env(FINAL_SWAP_LIMIT)] ? $::env(FINAL_SWAP_LIMIT) : 200}]
+    set target [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+    set swaps 0
+    while {[sta::worst_slack_cmd max] < $target} {
+        if {$swaps >= $limit} {
+            utl::warn FLW 957 "setup swaps: limit of $limit swaps reached"
+            break
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        # The path's pins run from the endpoint back to the clock source; pin properties are in the SDC's time unit.
+        set pins [[$path_end path] pins]
+        set best ""
+        set best_delay -1
+        set previous ""
+        foreach pin [lreverse $pins] {
+            if {[llength [get_property $pin clocks]]} {
+                set previous ""
+                continue
+            }
+            if {$previous ne "" && [get_property $pin direction] eq "output" &&
+                [get_property $previous direction] eq "input"} {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set master [[$inst getMaster] getName]
+                set delay [sta::time_ui_sta [expr {
+                    max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) -
+                    max([get_property $previous arrival_max_rise], [get_property $previous arrival_max_fall])}]]
+                if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem] && ![$inst isBlock] &&
+                    ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] &&
+                    [sta::time_ui_sta [get_property $pin slack_min]] >= $floor && $delay > $best_delay &&
+                    [get_lib_cells -quiet */${stem}SL] ne "" && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+                    set best $inst
+                    set best_delay $delay
+                    set best_master ${stem}SL
+                    set best_old $master
+                }
+            }
+            set previous $pin
+        }
+        if {$best eq ""} {
+            utl::warn FLW 958 [format "setup swaps: no cell left to swap on the worst path, %.1f ps, to %s" \
+                [expr {[sta::worst_slack_cmd max] * 1e12}] [get_full_name [lindex $pins 0]]]
+            break
+        }
+        replace_cell [$best getName] $best_master
+        incr swaps
+        utl::info FLW 959 [format "setup swap %d: %s %s to %s (stage %.1f ps), worst setup now %.1f ps" $swaps \
+            [$best getName] $best_old $best_master [expr {$best_delay * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    }
+    final_figures "after $swaps setup swaps"
+
     # The incremental global route tracks the changed nets; without it repair_timing crashed (f15, signal 11).
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
 
     # Slew: a buffer halfway between the driver and each load over the limit, that load behind it. repair_design cannot
     # serve here: it builds its trees from the global route, and the guides kept in the ECO variant's database are
@@ -219,6 +279,21 @@ if {$attempt == 0} {
     # Guides for the nets to route again; the router keeps the wires of every other net.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
     write_db $::env(RESULTS_DIR)/5_10_final_route_in.odb
+    # The changed nets: those without a wire now that have pins to join
+    set channel [open $::env(RESULTS_DIR)/5_10_final_changed_nets w]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            puts $channel [$net getName]
+        }
+    }
+    close $channel
+    # ECO_FINAL_ROUTER = held (the default): flow/eco_final_route.py routes the changed nets with every other wire
+    # held; = router: the router runs here on the whole database, in attempts.
+    if {![info exists ::env(ECO_FINAL_ROUTER)] || $::env(ECO_FINAL_ROUTER) eq "held"} {
+        utl::info FLW 956 "repairs written to 5_10_final_route_in.odb; the changed nets are routed with every other wire held"
+        return
+    }
 } else {
     # A later attempt: the repaired database of the first, and the nets that an earlier attempt's router found
     # without pin access, whose wires go too. Their guides stay in the database.

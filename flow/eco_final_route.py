@@ -1,0 +1,144 @@
+# Route of the last repairs with every other wire held (run by 'make eco-final' through openroad -python)
+#
+# The router rips up kept wires beside the nets it routes: on f15's ECO variant its first iteration found about 700
+# markers in routing that the ECO round had left with one, and its third stopped with DRT-1231 on
+# u_update_engine.found_entry[40]$_DFFE_PP_/D, a pin of a net that the repairs had not touched (f15 and f16 alike).
+# So here the router sees only the changed nets. Every other routed signal net lends its wire's shapes, exactly as
+# drawn, to a special wire of its own and becomes special for the route, with its own wire detached; the router
+# routes the changed nets around those shapes, then each held net gets its own wire back and is a signal net again.
+#
+# Environment: RESULTS_DIR and REPORTS_DIR of the variant, FILL_CELLS of the platform. Reads
+# 5_10_final_route_in.odb and 5_10_final_changed_nets (both from flow/eco_final.tcl), writes 6_1_fill.odb and the
+# router's report 5_10_final_drc.rpt. A marker on a changed net stops the stage; markers between held shapes alone,
+# which the router cannot move, are listed and left to sign-off's own check of the whole layout.
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+results = os.environ["RESULTS_DIR"]
+reports = os.environ["REPORTS_DIR"]
+
+
+def info(text):
+    print(f"[INFO FLW-0960] {text}", flush=True)
+
+
+def fail(text):
+    print(f"[ERROR FLW-0961] {text}", flush=True)
+    sys.exit(1)
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.path.join(results, "5_10_final_route_in.odb"))
+block = design.getBlock()
+
+with open(os.path.join(results, "5_10_final_changed_nets")) as handle:
+    changed = set(line.strip() for line in handle if line.strip())
+for name in changed:
+    if block.findNet(name) is None:
+        fail(f"no net {name} in 5_10_final_route_in.odb")
+
+# Hold every other routed signal net: its shapes to a special wire, its own wire detached.
+held = []
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in changed:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, step.point.getX(), step.point.getY(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                  shape.yMax(), "NONE")
+            shapes += 1
+    wire.detach()
+    # The router reads every net's guides and stops on those of a special net (DRT-0218); a held net keeps its wire,
+    # so it needs no guide any more.
+    net.clearGuides()
+    net.setSpecial()
+    held.append((net, wire, swire, wire.getLength()))
+info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to route")
+
+# The router recomputes pin access and writes it back; with the instances' access points of the earlier route still
+# in the database it crashed writing them (signal 11 in dbITerm::setAccessPoint, on the flow's gcd design), so they
+# go first.
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+
+drc = os.path.join(reports, "5_10_final_drc.rpt")
+if os.path.exists(drc):
+    os.remove(drc)
+# The flow's own router options (scripts/detail_route.tcl of the flow), where the platform sets them
+options = ""
+for variable, option in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"), ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
+                         ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"), ("DISABLE_VIA_GEN", "-disable_via_gen"),
+                         ("DETAILED_ROUTE_END_ITERATION", "-droute_end_iter")):
+    if os.environ.get(variable, "").strip():
+        options += f" {option} {os.environ[variable].strip()}"
+design.evalTclString(f"detailed_route -output_drc {drc} -verbose 1{options}")
+
+# Each held net gets its own wire back.
+for net, wire, swire, length in held:
+    odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    wire.attach(net)
+    if net.getWire() is None or net.getWire().getLength() != length or len(net.getSWires()):
+        fail(f"held net {net.getName()} did not get its own wire back")
+for name in changed:
+    if block.findNet(name).getWire() is None:
+        fail(f"the router left {name} without a wire")
+
+# Markers: none may touch a changed net.
+markers = []
+kinds = 0
+if os.path.exists(drc):
+    kind, nets = "", []
+    with open(drc) as handle:
+        for line in handle:
+            found = re.match(r"^violation type: (.+)$", line)
+            if found:
+                kind, nets = found.group(1).strip(), []
+                kinds += 1
+                continue
+            found = re.match(r"^\s*srcs:(.*)$", line)
+            if found:
+                nets = re.findall(r"net:(\S+)", found.group(1))
+                continue
+            found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
+            if found:
+                markers.append((kind, found.group(5), found.group(1), found.group(2), nets))
+if kinds != len(markers):
+    fail(f"{drc}: {kinds} violations but {len(markers)} markers read")
+ours = [marker for marker in markers if changed.intersection(marker[4])]
+for kind, layer, x, y, nets in markers:
+    info(f"marker {kind} on {layer} at ({x}, {y}) um: {' '.join(nets) or 'no net'}"
+         f"{' (changed net)' if changed.intersection(nets) else ' (held shapes only)'}")
+if ours:
+    fail(f"{len(ours)} router markers on the changed nets, in {drc}")
+info(f"{len(markers)} router markers, none on a changed net")
+
+design.evalTclString("check_antennas -report_file " + os.path.join(reports, "final_antennas.log"))
+if design.evalTclString("design_is_routed").strip() != "1":
+    fail("the design has unrouted nets")
+design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+design.evalTclString("global_connect")
+design.evalTclString("check_placement -verbose")
+odb.write_db(design.getDb(), os.path.join(results, "6_1_fill.odb"))
+info("6_1_fill.odb written")
