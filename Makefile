@@ -227,6 +227,8 @@ FINAL_SLEW_MARGIN ?= 5
 # stage repairs only a miss; f15's trial at a 5 ps margin added 11 hold buffers, three at SRAM data inputs.
 FINAL_HOLD_MARGIN ?= 0
 FINAL_ROUTER ?= held
+# Held route rounds after the first, each with the kept nets that touched a marker on a changed net released
+FINAL_RELEASE_ROUNDS ?= 2
 # Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
 FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
@@ -237,7 +239,7 @@ FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_fina
 	ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN)
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \
@@ -250,7 +252,15 @@ eco-final: eco
 	if [ "$(FINAL_ROUTER)" = held ]; then \
 	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
 	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route; \
+	  round=0; \
+	  until $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
+	    round=$$((round + 1)); \
+	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ]; then \
+	      echo "final repairs: held route failed in round $$((round - 1))"; exit 1; \
+	    fi; \
+	    cat $(FINAL_RESULTS)/5_10_final_release_next >> $(FINAL_RESULTS)/5_10_final_released_nets; \
+	    echo "final repairs: held route round $$round, kept nets released: $$(cat $(FINAL_RESULTS)/5_10_final_release_next)"; \
+	  done; \
 	  cp $(FINAL_RESULTS)/5_10_final_in.sdc $(FINAL_RESULTS)/6_1_fill.sdc; \
 	else \
 	  attempt=0; \
@@ -324,7 +334,8 @@ bench-window-bad:
 	done
 
 # The held route of the last repairs (flow/eco_final_route.py) on the flow's gcd design: routed clean with its
-# changed nets, and stopped when the router runs only its first iteration and leaves markers on them.
+# changed nets; stopped when the router runs only its first iteration and leaves markers on them, naming the kept net
+# in those markers for release; and routed clean again with that net released.
 .PHONY: eco-final-route-trial
 TRIAL_DIR ?= $(CURDIR)/build/eco_final_route_trial
 TRIAL_FILL = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
@@ -341,4 +352,9 @@ eco-final-route-trial:
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/bad.log 2>&1; then \
 	  echo "the route stopped after its first iteration passed"; exit 1; fi
 	grep -q 'FLW-0961\] [0-9]* router markers on the changed nets' $(TRIAL_DIR)/bad.log
-	grep -E 'FLW-096' $(TRIAL_DIR)/good.log $(TRIAL_DIR)/bad.log
+	test -s $(TRIAL_DIR)/res/5_10_final_release_next
+	cp $(TRIAL_DIR)/res/5_10_final_release_next $(TRIAL_DIR)/res/5_10_final_released_nets
+	RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/released.log 2>&1
+	grep -q 'FLW-0960\] 6_1_fill.odb written' $(TRIAL_DIR)/released.log
+	grep -E 'FLW-096' $(TRIAL_DIR)/good.log $(TRIAL_DIR)/bad.log $(TRIAL_DIR)/released.log

@@ -10,7 +10,9 @@
 # Environment: RESULTS_DIR and REPORTS_DIR of the variant, FILL_CELLS of the platform. Reads
 # 5_10_final_route_in.odb and 5_10_final_changed_nets (both from flow/eco_final.tcl), writes 6_1_fill.odb and the
 # router's report 5_10_final_drc.rpt. A marker on a changed net stops the stage; markers between held shapes alone,
-# which the router cannot move, are listed and left to sign-off's own check of the whole layout.
+# which the router cannot move, are listed and left to sign-off's own check of the whole layout. Where a marker on a
+# changed net touches a kept net, that kept net is written to 5_10_final_release_next: 'make eco-final' adds it to
+# 5_10_final_released_nets and runs the route again, with that net's wire removed and routed as well.
 
 import os
 import re
@@ -32,6 +34,10 @@ def fail(text):
     sys.exit(1)
 
 
+next_file = os.path.join(results, "5_10_final_release_next")
+if os.path.exists(next_file):
+    os.remove(next_file)
+
 tech = Tech()
 design = Design(tech)
 design.readDb(os.path.join(results, "5_10_final_route_in.odb"))
@@ -42,6 +48,26 @@ with open(os.path.join(results, "5_10_final_changed_nets")) as handle:
 for name in changed:
     if block.findNet(name) is None:
         fail(f"no net {name} in 5_10_final_route_in.odb")
+
+# Nets released by an earlier round of this stage (5_10_final_released_nets, written by 'make eco-final' from
+# 5_10_final_release_next): kept nets that a marker on a changed net touched. Their wires go, their guides of the
+# earlier route stay, and they are routed with the changed nets.
+released_file = os.path.join(results, "5_10_final_released_nets")
+released = set()
+if os.path.exists(released_file):
+    with open(released_file) as handle:
+        released = set(line.strip() for line in handle if line.strip())
+for name in sorted(released):
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        fail(f"released net {name} is no signal net of 5_10_final_route_in.odb")
+    if not len(net.getGuides()):
+        fail(f"released net {name} has no guides to route by")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    changed.add(name)
+if released:
+    info(f"{len(released)} kept nets released by an earlier round, routed with the changed nets")
 
 # Hold every other routed signal net: its shapes to a special wire, its own wire detached.
 held = []
@@ -73,6 +99,7 @@ for net in block.getNets():
     net.clearGuides()
     net.setSpecial()
     held.append((net, wire, swire, wire.getLength()))
+held_names = set(net.getName() for net, wire, swire, length in held)
 info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to route")
 
 # The router recomputes pin access and writes it back; with the instances' access points of the earlier route still
@@ -131,6 +158,12 @@ for kind, layer, x, y, nets in markers:
     info(f"marker {kind} on {layer} at ({x}, {y}) um: {' '.join(nets) or 'no net'}"
          f"{' (changed net)' if changed.intersection(nets) else ' (held shapes only)'}")
 if ours:
+    # Kept nets in those markers are released for another round, which 'make eco-final' runs while there are any.
+    touched = sorted(set(name for marker in ours for name in marker[4]).intersection(held_names))
+    if touched:
+        with open(os.path.join(results, "5_10_final_release_next"), "w") as handle:
+            handle.write("\n".join(touched) + "\n")
+        info(f"kept nets in markers on the changed nets, released for the next round: {' '.join(touched)}")
     fail(f"{len(ours)} router markers on the changed nets, in {drc}")
 info(f"{len(markers)} router markers, none on a changed net")
 
