@@ -165,6 +165,7 @@ if {$attempt == 0} {
 
     # The incremental global route tracks the changed nets; without it repair_timing crashed (f15, signal 11).
     remove_fillers
+    set cells_before [llength [$block getInsts]]
     global_route -start_incremental
 
     # Slew: a buffer halfway between the driver and each load over the limit, that load behind it. repair_design cannot
@@ -275,7 +276,7 @@ if {$attempt == 0} {
         }
         incr rerouted
     }
-    utl::info FLW 953 "$rerouted nets to route again, [llength $moved] cells moved by markers, [llength [$block getInsts]] cells without fillers against [dict size $footprints_before] before"
+    utl::info FLW 953 "$rerouted nets to route again, [llength $moved] cells moved by markers, [llength [$block getInsts]] cells without fillers against $cells_before before"
     # Guides for the nets to route again; the router keeps the wires of every other net.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
     write_db $::env(RESULTS_DIR)/5_10_final_route_in.odb
@@ -292,7 +293,7 @@ if {$attempt == 0} {
     # held; = router: the router runs here on the whole database, in attempts.
     if {![info exists ::env(ECO_FINAL_ROUTER)] || $::env(ECO_FINAL_ROUTER) eq "held"} {
         utl::info FLW 956 "repairs written to 5_10_final_route_in.odb; the changed nets are routed with every other wire held"
-        return
+        exit 0
     }
 } else {
     # A later attempt: the repaired database of the first, and the nets that an earlier attempt's router found
