@@ -40,6 +40,10 @@ if os.path.exists(next_file):
 
 tech = Tech()
 design = Design(tech)
+# openroad -python does not pass -threads on to the router: f16's held route ran on one thread (cpu time equal to
+# elapsed time in every iteration) under -threads 12.
+if os.environ.get("NUM_CORES", "").strip():
+    design.evalTclString(f"set_thread_count {int(os.environ['NUM_CORES'])}")
 design.readDb(os.path.join(results, "5_10_final_route_in.odb"))
 block = design.getBlock()
 
