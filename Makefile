@@ -281,7 +281,7 @@ eco-final: eco
 # Sign-off: the flow to GDS, the ECO round, the whole sign-off run on the ECO variant, then the project's own checks
 # on its final database and their bad cases. The own checks but the VDDA drop, which reads sign-off's ir, run beside
 # the sign-off run. Every part runs, and the target fails if any part failed. The last repairs (make eco-final) join
-# it once their route completes: in f16 their held route stayed at 2 markers from its sixth iteration on.
+# it once their route completes: in f16 their held route left one marker at the sensor halo's blockage.
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 signoff: eco
 	@mkdir -p build/checks

@@ -19,3 +19,5 @@ f15,6_final,16.0,0.0,-0.9,0,0,,53.1,make signoff from a clean checkout of 4ca875
 f15-eco1,6_final,-11.0,-21.5,3.9,0,0,9235.0,53.1,ECO round of 4ca875e (don't-use list applied) and the whole signoff run of make signoff: FAIL; drc without M6.W.2; ir VDD 2.21% VSS 2.46% VDDA 1.14%; capacitance pass; setup -11.0 ps (2 endpoints); slew 1 pin 375.9 ps; clock slew 62.3 ps at TT
 f15-eco2,6_final,-15.4,-29.2,0.3,0,1,9243.9,53.1,make eco with 4173f12 and the whole signoff --record at 2183508 (OPEN; 25 passed) (setup margin 30 ps; slew margin 30%; clock repeaters): whole signoff FAIL; clocks pass; setup -15.4 ps (4 endpoints); slew 2 pins 367.2 ps; 1 router marker (M3 spacing to the sensor halo blockage)
 f15-final,5_10_final (stopped),35.8,0.0,5.3,,138,,,make eco-final with 736796b on the second round: 17 VT swaps (setup +35.8 ps on kept wires), 2 slew buffers, 11 hold buffers, 1 cell moved off the marker, 29 nets rerouted; incremental detailed route: 746 markers after iteration 1, 138 after 2, stopped at DRT-1231 (found_entry[40] D) in iteration 3
+f16-eco,6_final,,,,0,1,,,make eco with f50ab48 on a new machine from an empty build: the base variant and the ECO round gave f15's figures at every point compared (setup +16.0 ps at the final report; ECO round 424 nets changed; 1 router marker); no sign-off run
+f16-final,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with 89200c9: 7 VT swaps before the incremental global route (setup +15.1 ps on the flow's extraction), 2 slew buffers, no hold buffer, 1 cell moved, 7 nets routed with 60631 nets held (10 min at 12 threads; peak 6.2 GB); 1 marker left (M3 spacing of _07354_ to the sensor halo blockage), so no database written

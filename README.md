@@ -15,25 +15,30 @@ standard cells as density in 4 um squares. Routing is not drawn.
 
 ## Status
 
-The block is not signed off. The latest pass is f15 (runs/f15_band_grid_signoff.rst): `make signoff NUM_CORES=12`
+The block is not signed off. The latest pass with a sign-off run is f15 (runs/f15_band_grid_signoff.rst): `make signoff NUM_CORES=12`
 in a clean clone of commit `4ca875e` up to the routed base variant and a first ECO round, then `make eco` again with
 commit `4173f12` (the same flow inputs up to the routed base variant, the ECO round's new margins and clock
 repeaters), then `signoff run signoff/evpn_engine.toml --record` on that ECO variant with commit `2183508`. The
 flow inputs of `2183508` equal those of `4ca875e` up to the routed base variant and those of `4173f12` for the ECO
-round, and later commits change only documents, so `make signoff` from a clean checkout of `2183508` or later
-rebuilds this database. That run ended `SIGNOFF OPEN` with 25 checks passed: setup at SS (-15.4 ps on 4 endpoints), slew (2 pins at SS, worst 367.2
+round, and later commits leave the inputs of the flow up to the ECO round unchanged (they add the last repairs,
+outside `make signoff`), so `make signoff` from a clean checkout of `2183508` or later rebuilds this database; f16
+rebuilt it with `make eco` at commit `f50ab48` and got f15's figures at every point it compared. f15's sign-off run
+ended `SIGNOFF OPEN` with 25 checks passed: setup at SS (-15.4 ps on 4 endpoints), slew (2 pins at SS, worst 367.2
 ps) and one router marker at the sensor halo's routing blockage stay open in signoff/pending with their attempts.
 The band grid within the deck's M6 width rules closed the static drop (VDD 2.22%, VSS 2.46%) with no M6.W.2
 marker; the capacitance miss and the clock slew miss are closed; hold, DRC, LVS, the functional checks and every
 own check pass.
 
 The ECO round routes the whole block again after its repairs, and that route moves the last few paths by more than
-any margin the round keeps (runs/f15_band_grid_signoff.rst). The next step, last repairs on the routed database
-with every other wire kept (`make eco-final`, flow/eco_final.tcl), repaired setup to +35.8 ps with 17
-threshold-voltage swaps and buffered both slew pins, but its incremental route stopped at DRT-1231 (no access point
-for `u_update_engine.found_entry[40]`'s D pin) in its third iteration with 138 markers left, so it is not part of
-`make signoff` yet. Release 1.0 waits for a signed-off database; the hand-off views were written from this one for
-trial.
+any margin the round keeps (runs/f15_band_grid_signoff.rst). The next step is the last repairs on the routed
+database with every other wire held (`make eco-final`: flow/eco_final.tcl, flow/eco_final_route.py). Run f16
+(runs/f16_held_route.rst) rebuilt the flow from an empty build/ with commit `f50ab48` on a new machine: the base
+variant and the ECO round gave f15's figures at every point compared. Its last repairs (commit `89200c9`) closed
+setup (+15.1 ps with 7 threshold-voltage swaps) and slew (2 buffers) on the flow's own extraction and routed the 7
+changed nets among 60,631 held nets in 10 minutes, but left the router marker at the sensor halo's blockage, so
+the stage wrote no database and is not yet part of `make signoff`; no sign-off run read it. The figures below stay
+those of f15's recorded sign-off run. Release 1.0 waits for a signed-off database; the hand-off views were written
+from f15's ECO variant for trial.
 
 ## Targets and measured figures
 
@@ -94,18 +99,24 @@ Closed:
 Open:
 - Setup at SS: -15.4 ps on 4 endpoints of `u_update_engine.mac_eng_write_data` in f15's second ECO round, from
   `decided_way[0]` (signoff/pending; the first round's worst path, to bit 519, ran through a 52-load buffer and two
-  weak gates). The ECO round's own route of the
-  whole block moves these paths by more than its margin; the last repairs on the routed database (`make eco-final`)
-  fixed them with threshold-voltage swaps but their incremental route stopped at DRT-1231.
+  weak gates). The ECO round's own route of the whole block moves these paths by more than its margin. The last
+  repairs fix them with threshold-voltage swaps on the routed database (f16: +15.1 ps with 7 swaps on the flow's
+  extraction), which wait for the marker below.
 - Slew: 2 pins over 320 ps at SS (367.2 ps at `_51617_/A`), 1 at TT and FF, on long nets between the band's edge and
   the SRAM tiers (signoff/pending). Attempts: slew margins of 20% and 35% at global route (f11, f13, f14), the ECO
-  round at 10% and 30% (f15), a buffer halfway in the last repairs (not routed). The placement keeps the logic in a
-  strip across the middle of the band, and the first round's slew net ran 155 um up the band's east edge, where no
-  cell stands; a placement that spreads the logic along the band should shorten such nets (not tried).
-- One router marker (M3 spacing to the sensor halo's routing blockage, signoff/pending), left by the second ECO
-  round's route.
-- The last repairs stage (`make eco-final`): its incremental route stops at DRT-1231 on a pin it did not touch, as
-  f14's incremental ECO did. Until it routes to the end, the ECO round's full route is the only completed path.
+  round at 10% and 30% (f15), a buffer halfway in the last repairs (f15 not routed; f16 routed, no slew violation on
+  the flow's extraction, waiting for the marker below). The placement keeps the logic in a strip across the middle
+  of the band, and the first round's slew net ran 155 um up the band's east edge, where no cell stands; a placement
+  that spreads the logic along the band should shorten such nets (not tried).
+- One router marker (M3 spacing of net `_07354_` to the sensor halo's routing blockage, signoff/pending), left by
+  the second ECO round's route and again by the last repairs' held route in f16 after its load was moved two rows
+  down: the net's global route runs on M4 in the global-route cell row that holds the blockage's lower edge and
+  drops to M3 there. Three attempts (f15's second round, f15's and f16's last repairs) have not closed it. Keeping
+  that cell row free of new horizontal runs (a capacity adjustment on M3 and M4 under the halo's edge before the
+  incremental global route) or a cell-free margin of a few rows under the halo in the floorplan are the next fixes;
+  neither was tried.
+- The last repairs stage (`make eco-final`): its held route completes and leaves only the marker above (f16), so
+  it stops without writing a database; the ECO round's full route is the only completed path to sign-off.
 - Hold buffers: 4,953 at the clock tree and 843 at global route in f15; f14 counted 3,758 of 6,583 on scan shift
   paths, nearly all between registers on different clock leaf nets (runs/f14_eco_signoff.rst). Chains stitched
   again in leaf order after the tree should remove most of them; not done.
@@ -115,9 +126,6 @@ Open:
   own timing at 10 fF by -17.1 to +10.9 ps at SS (`make views` on f15's database, check arcs_slow fails); the other
   190 clocked outputs are within 2 ps. Placing these output buffers at their pins (and repairing the longer inner
   nets) is the fix; not done.
-- The router's spacing to the sensor halo's routing blockage: a cell in the row right under the halo can leave an
-  M3 end of line too close to the blockage (f15's second ECO round). The last repairs move such a cell; a cell-free
-  margin of a few rows beyond the blockage in the floorplan should prevent it (not tried).
 - The flow's own date tracking of the RTL (ORFS rebuilds synthesis when an RTL file is newer than its netlist) is
   left as it is, so a fresh checkout resynthesizes.
 
@@ -133,7 +141,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make ci` | sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed |
 | `make eco` | the ECO round on the routed base variant: clock sinks far from their leaf buffer moved to a nearer leaf, slew, hold and setup repair against the flow's own extraction, then the whole block routed again from a fresh global route, final report and GDS in the eco variant; redone when the content of its inputs changes |
-| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by moving the cells beside it, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; a kept net in a marker on a changed net is released and routed too, in up to two more rounds), final report and GDS in the eco_final variant; redone when the content of its inputs changes; in f16 its route stayed at 2 markers from its sixth iteration on, so it is not yet part of `make signoff` |
+| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by moving the cells beside it, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; a kept net in a marker on a changed net is released and routed too, in up to two more rounds), final report and GDS in the eco_final variant; redone when the content of its inputs changes; in f16 its route left one marker (M3 spacing to the sensor halo's blockage), so it is not yet part of `make signoff` |
 | `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets and name the kept net in them; and the route again with that net released |
 | `make signoff` | the flow to GDS, the ECO round, the whole `signoff run` on the ECO variant (the last repairs join once their route completes), then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
