@@ -227,8 +227,11 @@ FINAL_SLEW_MARGIN ?= 5
 # stage repairs only a miss; f15's trial at a 5 ps margin added 11 hold buffers, three at SRAM data inputs.
 FINAL_HOLD_MARGIN ?= 0
 FINAL_ROUTER ?= held
-# Held route rounds after the first, each with the kept nets that touched a marker on a changed net released
+# Held route rounds after the first, each with the kept nets that touched a marker on a changed net released, and
+# the changed nets left in a marker given guides widened by FINAL_GUIDE_DILATION global-route cells on every side
+# (f16's held route, with the guides as global route left them, kept one marker against the sensor halo's blockage)
 FINAL_RELEASE_ROUNDS ?= 2
+FINAL_GUIDE_DILATION ?= 1
 # Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
 FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
@@ -239,7 +242,7 @@ FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_fina
 	ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN)
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_GUIDE_DILATION) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \
@@ -253,13 +256,17 @@ eco-final: eco
 	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
 	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
 	  round=0; \
-	  until $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
+	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
 	    round=$$((round + 1)); \
-	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ]; then \
+	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || { [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ] && \
+	      [ ! -s $(FINAL_RESULTS)/5_10_final_widen_next ]; }; then \
 	      echo "final repairs: held route failed in round $$((round - 1))"; exit 1; \
 	    fi; \
+	    touch $(FINAL_RESULTS)/5_10_final_release_next $(FINAL_RESULTS)/5_10_final_widen_next; \
 	    cat $(FINAL_RESULTS)/5_10_final_release_next >> $(FINAL_RESULTS)/5_10_final_released_nets; \
-	    echo "final repairs: held route round $$round, kept nets released: $$(cat $(FINAL_RESULTS)/5_10_final_release_next)"; \
+	    cat $(FINAL_RESULTS)/5_10_final_widen_next >> $(FINAL_RESULTS)/5_10_final_widened_nets; \
+	    echo "final repairs: held route round $$round, kept nets released: $$(cat $(FINAL_RESULTS)/5_10_final_release_next)," \
+	      "changed nets with widened guides: $$(cat $(FINAL_RESULTS)/5_10_final_widen_next)"; \
 	  done; \
 	  cp $(FINAL_RESULTS)/5_10_final_in.sdc $(FINAL_RESULTS)/6_1_fill.sdc; \
 	else \
@@ -336,7 +343,8 @@ bench-window-bad:
 
 # The held route of the last repairs (flow/eco_final_route.py) on the flow's gcd design: routed clean with its
 # changed nets; stopped when the router runs only its first iteration and leaves markers on them, naming the kept net
-# in those markers for release; and routed clean again with that net released.
+# in those markers for release and the changed nets for wider guides; and routed clean again with that net released
+# and those guides widened.
 .PHONY: eco-final-route-trial
 TRIAL_DIR ?= $(CURDIR)/build/eco_final_route_trial
 TRIAL_FILL = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
@@ -346,16 +354,19 @@ eco-final-route-trial:
 	rm -rf $(TRIAL_DIR)/res $(TRIAL_DIR)/rep; mkdir -p $(TRIAL_DIR)/rep
 	GCD_ODB=$(TRIAL_DIR)/gcd/results/asap7/gcd/base/5_route.odb TRIAL_DIR=$(TRIAL_DIR) \
 	  openroad -exit -no_splash tests/cases/eco_final_route_gcd.tcl > $(TRIAL_DIR)/prep.log 2>&1
-	RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	FINAL_GUIDE_DILATION=1 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/good.log 2>&1
 	grep -q 'FLW-0960\] 6_1_fill.odb written' $(TRIAL_DIR)/good.log
-	if DETAILED_ROUTE_END_ITERATION=0 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	if FINAL_GUIDE_DILATION=1 DETAILED_ROUTE_END_ITERATION=0 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/bad.log 2>&1; then \
 	  echo "the route stopped after its first iteration passed"; exit 1; fi
 	grep -q 'FLW-0961\] [0-9]* router markers on the changed nets' $(TRIAL_DIR)/bad.log
 	test -s $(TRIAL_DIR)/res/5_10_final_release_next
 	cp $(TRIAL_DIR)/res/5_10_final_release_next $(TRIAL_DIR)/res/5_10_final_released_nets
-	RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	test -s $(TRIAL_DIR)/res/5_10_final_widen_next
+	cp $(TRIAL_DIR)/res/5_10_final_widen_next $(TRIAL_DIR)/res/5_10_final_widened_nets
+	FINAL_GUIDE_DILATION=1 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/released.log 2>&1
 	grep -q 'FLW-0960\] 6_1_fill.odb written' $(TRIAL_DIR)/released.log
+	grep -q 'FLW-0960\] [0-9]* guides of [0-9]* nets widened by 1 global-route cells' $(TRIAL_DIR)/released.log
 	grep -E 'FLW-096' $(TRIAL_DIR)/good.log $(TRIAL_DIR)/bad.log $(TRIAL_DIR)/released.log

@@ -12,7 +12,9 @@
 # router's report 5_10_final_drc.rpt. A marker on a changed net stops the stage; markers between held shapes alone,
 # which the router cannot move, are listed and left to sign-off's own check of the whole layout. Where a marker on a
 # changed net touches a kept net, that kept net is written to 5_10_final_release_next: 'make eco-final' adds it to
-# 5_10_final_released_nets and runs the route again, with that net's wire removed and routed as well.
+# 5_10_final_released_nets and runs the route again, with that net's wire removed and routed as well. The changed nets
+# in such markers go to 5_10_final_widen_next, and in the next round to 5_10_final_widened_nets, whose nets' guides are
+# widened by FINAL_GUIDE_DILATION global-route cells.
 
 import os
 import re
@@ -34,9 +36,9 @@ def fail(text):
     sys.exit(1)
 
 
-next_file = os.path.join(results, "5_10_final_release_next")
-if os.path.exists(next_file):
-    os.remove(next_file)
+for stale in ("5_10_final_release_next", "5_10_final_widen_next"):
+    if os.path.exists(os.path.join(results, stale)):
+        os.remove(os.path.join(results, stale))
 
 tech = Tech()
 design = Design(tech)
@@ -106,6 +108,57 @@ for net in block.getNets():
 held_names = set(net.getName() for net, wire, swire, length in held)
 info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to route")
 
+# Guides widened in a later round. The router keeps a net's wires inside its guides, and with every other wire held it
+# cannot make room there: in f16 the guide of _07354_ held its M4 run to the global-route cell row y = 177.27 to
+# 177.84 um, whose one free M4 track (y = 177.468 um) lies under the sensor halo's M3 blockage, so its drop to M3 broke
+# the spacing to the blockage in every iteration. A changed net left in a marker is written to 5_10_final_widen_next;
+# 'make eco-final' adds it to 5_10_final_widened_nets, and in the next round that net's guides are widened by
+# FINAL_GUIDE_DILATION global-route cells on every side, so that the router can take another track and change layer
+# where the held wires leave room. Only those nets: widened on every changed net in a trial on f16's database, the
+# guides cleared _07354_ but let net10673 drop from M5 onto V4 through the sensor's blockage (a cut short), where its
+# own guides had routed clean.
+widened_file = os.path.join(results, "5_10_final_widened_nets")
+widen = set()
+if os.path.exists(widened_file):
+    with open(widened_file) as handle:
+        widen = set(line.strip() for line in handle if line.strip())
+dilation = int(os.environ.get("FINAL_GUIDE_DILATION", "0") or 0)
+if dilation < 0:
+    fail(f"FINAL_GUIDE_DILATION = {dilation}")
+if widen and not dilation:
+    fail(f"{len(widen)} nets to widen the guides of, but FINAL_GUIDE_DILATION is 0")
+if widen:
+    unknown = sorted(widen - changed)
+    if unknown:
+        fail(f"nets to widen the guides of are not routed in this round: {' '.join(unknown)}")
+    grid = block.getGCellGrid()
+    steps_x, steps_y = grid.getGridX(), grid.getGridY()
+    if len(steps_x) < 2 or len(steps_y) < 2:
+        fail("the database has no global-route cell grid to widen the guides by")
+    step_x, step_y = steps_x[1] - steps_x[0], steps_y[1] - steps_y[0]
+    die = block.getDieArea()
+    widened = 0
+    for name in sorted(widen):
+        net = block.findNet(name)
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        if not guides:
+            fail(f"net {name} has no guides to route by")
+        net.clearGuides()
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            wide = odb.Rect(max(die.xMin(), box.xMin() - dilation * step_x),
+                            max(die.yMin(), box.yMin() - dilation * step_y),
+                            min(die.xMax(), box.xMax() + dilation * step_x),
+                            min(die.yMax(), box.yMax() + dilation * step_y))
+            guide = odb.dbGuide_create(net, layer, via_layer, wide, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+        if len(net.getGuides()) != len(guides):
+            fail(f"net {name}: {len(net.getGuides())} guides after widening, {len(guides)} before")
+        widened += len(guides)
+    info(f"{widened} guides of {len(widen)} nets widened by {dilation} global-route cells "
+         f"({step_x / 1000:.2f} x {step_y / 1000:.2f} um each): {' '.join(sorted(widen))}")
+
 # The router recomputes pin access and writes it back; with the instances' access points of the earlier route still
 # in the database it crashed writing them (signal 11 in dbITerm::setAccessPoint, on the flow's gcd design), so they
 # go first.
@@ -168,6 +221,12 @@ if ours:
         with open(os.path.join(results, "5_10_final_release_next"), "w") as handle:
             handle.write("\n".join(touched) + "\n")
         info(f"kept nets in markers on the changed nets, released for the next round: {' '.join(touched)}")
+    # Changed nets in those markers whose guides are not yet widened get wider guides in the next round.
+    narrow = sorted(set(name for marker in ours for name in marker[4]).intersection(changed) - widen)
+    if narrow:
+        with open(os.path.join(results, "5_10_final_widen_next"), "w") as handle:
+            handle.write("\n".join(narrow) + "\n")
+        info(f"changed nets in markers, their guides widened in the next round: {' '.join(narrow)}")
     fail(f"{len(ours)} router markers on the changed nets, in {drc}")
 info(f"{len(markers)} router markers, none on a changed net")
 
