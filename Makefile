@@ -214,8 +214,8 @@ eco: final
 	echo $$now > $(ECO_RESULTS)/eco.inputs
 
 # Last repairs on the ECO variant's routed database against its own extraction (flow/eco_final.tcl): setup by
-# threshold-voltage swaps, slew and hold by buffers, and each router marker of the round by moving the cells beside
-# it. By default (FINAL_ROUTER = held) flow/eco_final_route.py then routes only the changed nets, with every other
+# threshold-voltage swaps, slew and hold by buffers, and each router marker of the round by routing its nets again
+# with guides widened by FINAL_GUIDE_DILATION global-route cells. By default (FINAL_ROUTER = held) flow/eco_final_route.py then routes only the changed nets, with every other
 # wire held as fixed shapes; FINAL_ROUTER = router runs the router on the whole database in attempts instead, which in
 # f15 and f16's first trial stopped at DRT-1231 on an untouched net. Redone when its inputs change.
 FINAL_VARIANT ?= eco_final

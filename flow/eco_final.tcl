@@ -9,9 +9,9 @@
 #   the incremental global route opens;
 # - slew by a buffer halfway along each net over the limit, whose two halves are routed again;
 # - hold by buffers, only where the swaps or the buffers left a miss below ECO_HOLD_MARGIN;
-# - each router marker of the round by moving the cells of the marker's nets within MARKER_REACH of it two rows away,
-#   the direction away from the marker, and routing their nets again.
-# Unchanged cells stay locked while the new and moved ones are legalized, and the router keeps every routed net.
+# - each router marker of the round by routing its nets again, in the held route with guides widened by
+#   FINAL_GUIDE_DILATION global-route cells on every side.
+# Unchanged cells stay locked while the new ones are legalized, and the router keeps every routed net.
 # Any marker left stops the stage.
 #
 # The repairs end by writing 5_10_final_route_in.odb, with the changed nets' wires removed and their guides made, and
@@ -207,39 +207,33 @@ if {$attempt == 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     final_figures "after repair, routed parasitics where the wires stay"
 
-    # Cells by the markers
-    set reach [evpn::dbu 2.0]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set moved {}
+    # Nets of the markers: their wires go, and the held route gives them guides widened by FINAL_GUIDE_DILATION
+    # global-route cells from its first round (5_10_final_widened_nets). No cell moves. f15 and f16 moved the cells
+    # of a marker's nets two rows away from it (_83485_, the load of _07354_ under the sensor halo), which did not
+    # clear the marker, since the net's guide kept its M4 run in the global-route cell row under the halo's edge;
+    # and f17's first run showed that the move also changes the other nets of the moved cell: net10673, whose own
+    # wire passed west of the halo, got a new global route across the halo and was left with a V4 cut in the
+    # blockage over it. Widening the guide of _07354_ alone cleared its marker in that run.
+    set marker_nets {}
     foreach marker $markers {
         lassign $marker type layer x y nets
-        set mx [evpn::dbu $x]
-        set my [evpn::dbu $y]
-        set acted 0
+        set own {}
         foreach name $nets {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 error "no net $name of the marker at ($x, $y)"
             }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
-                set box [$inst getBBox]
-                set dx [expr {max([$box xMin] - $mx, 0, $mx - [$box xMax])}]
-                set dy [expr {max([$box yMin] - $my, 0, $my - [$box yMax])}]
-                if {$dx + $dy > $reach} continue
-                set step [expr {$my > ([$box yMin] + [$box yMax]) / 2 ? -2 : 2}]
-                lassign [$inst getLocation] cx cy
-                $inst setLocation $cx [expr {$cy + $step * $row_height}]
-                lappend moved $inst
-                incr acted
-                utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s moved %+d rows" $type $layer $x $y \
-                    [$inst getName] $step]
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            lappend own $name
+            if {[lsearch -exact $marker_nets $name] < 0} {
+                lappend marker_nets $name
             }
         }
-        if {!$acted} {
-            error "$type on $layer at ($x, $y): no cell of the nets [join $nets] within reach"
+        if {![llength $own]} {
+            error "$type on $layer at ($x, $y): no routed signal net among [join $nets]"
         }
+        utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s routed again, with widened guides" $type $layer \
+            $x $y [join $own]]
     }
 
     # Cells that exist with the same footprint in the same place are locked during legalization.
@@ -247,8 +241,7 @@ if {$attempt == 0} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0 &&
-            [dict exists $footprints_before $name] &&
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints_before $name] &&
             [dict get $footprints_before $name] eq [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -263,20 +256,22 @@ if {$attempt == 0} {
     }
     check_placement -verbose
 
-    # Wires of the nets whose pins changed are removed and routed again; threshold-voltage swaps change no pin.
+    # Wires of the nets whose pins changed, and of the markers' nets, are removed and routed again; threshold-voltage
+    # swaps change no pin.
     set after [net_pins]
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] &&
+            [lsearch -exact $marker_nets $name] < 0} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         incr rerouted
     }
-    utl::info FLW 953 "$rerouted nets to route again, [llength $moved] cells moved by markers, [llength [$block getInsts]] cells without fillers against $cells_before before"
+    utl::info FLW 953 "$rerouted nets to route again, [llength $marker_nets] of them for markers, [llength [$block getInsts]] cells without fillers against $cells_before before"
     # Guides for the nets to route again; the router keeps the wires of every other net.
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
     write_db $::env(RESULTS_DIR)/5_10_final_route_in.odb
@@ -287,6 +282,12 @@ if {$attempt == 0} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             puts $channel [$net getName]
         }
+    }
+    close $channel
+    # The markers' nets, whose guides the held route widens from its first round
+    set channel [open $::env(RESULTS_DIR)/5_10_final_widened_nets w]
+    foreach name $marker_nets {
+        puts $channel $name
     }
     close $channel
     # ECO_FINAL_ROUTER = held (the default): flow/eco_final_route.py routes the changed nets with every other wire

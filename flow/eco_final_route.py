@@ -111,8 +111,9 @@ info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to ro
 # Guides widened in a later round. The router keeps a net's wires inside its guides, and with every other wire held it
 # cannot make room there: in f16 the guide of _07354_ held its M4 run to the global-route cell row y = 177.27 to
 # 177.84 um, whose one free M4 track (y = 177.468 um) lies under the sensor halo's M3 blockage, so its drop to M3 broke
-# the spacing to the blockage in every iteration. A changed net left in a marker is written to 5_10_final_widen_next;
-# 'make eco-final' adds it to 5_10_final_widened_nets, and in the next round that net's guides are widened by
+# the spacing to the blockage in every iteration. The nets of the ECO round's markers (written to
+# 5_10_final_widened_nets by flow/eco_final.tcl), and any changed net left in a marker of an earlier round (written
+# to 5_10_final_widen_next, which 'make eco-final' adds to that list), get their guides widened by
 # FINAL_GUIDE_DILATION global-route cells on every side, so that the router can take another track and change layer
 # where the held wires leave room. Only those nets: widened on every changed net in a trial on f16's database, the
 # guides cleared _07354_ but let net10673 drop from M5 onto V4 through the sensor's blockage (a cut short), where its
