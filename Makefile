@@ -232,6 +232,9 @@ FINAL_ROUTER ?= held
 # (f16's held route, with the guides as global route left them, kept one marker against the sensor halo's blockage)
 FINAL_RELEASE_ROUNDS ?= 2
 FINAL_GUIDE_DILATION ?= 1
+# The ECO round's router markers: their nets routed again with widened guides (1), or left as routed for sign-off's
+# routing check (0). In f17 the rerouted _07354_ ended in a V4 cut short in the sensor keep-out's blockage.
+FINAL_MARKER_ROUTE ?= 0
 # Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
 FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
@@ -239,10 +242,11 @@ FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/set
 ORFS_FINAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FINAL_VARIANT),$(ORFS))
 FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
 	ECO_MARKERS=$(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt \
-	ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN)
+	ECO_SETUP_MARGIN=$(FINAL_SETUP_MARGIN) ECO_SLEW_MARGIN=$(FINAL_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FINAL_HOLD_MARGIN) \
+	ECO_MARKER_ROUTE=$(FINAL_MARKER_ROUTE)
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_GUIDE_DILATION) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_GUIDE_DILATION) $(FINAL_MARKER_ROUTE) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \

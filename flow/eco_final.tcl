@@ -10,9 +10,9 @@
 # - slew by a buffer halfway along each net over the limit, whose two halves are routed again;
 # - hold by buffers, only where the swaps or the buffers left a miss below ECO_HOLD_MARGIN;
 # - each router marker of the round by routing its nets again, in the held route with guides widened by
-#   FINAL_GUIDE_DILATION global-route cells on every side.
+#   FINAL_GUIDE_DILATION global-route cells on every side (ECO_MARKER_ROUTE = 1), or not at all (= 0).
 # Unchanged cells stay locked while the new ones are legalized, and the router keeps every routed net.
-# Any marker left stops the stage.
+# Any marker left on a changed net stops the stage.
 #
 # The repairs end by writing 5_10_final_route_in.odb, with the changed nets' wires removed and their guides made, and
 # the list of those nets, 5_10_final_changed_nets. By default (ECO_FINAL_ROUTER = held) the stage stops there and
@@ -214,7 +214,18 @@ if {$attempt == 0} {
     # and f17's first run showed that the move also changes the other nets of the moved cell: net10673, whose own
     # wire passed west of the halo, got a new global route across the halo and was left with a V4 cut in the
     # blockage over it. Widening the guide of _07354_ alone cleared its marker in that run.
+    # ECO_MARKER_ROUTE = 0 leaves the markers' nets as the ECO round routed them: in f17's second run the widened
+    # guide of _07354_, with its cells in place, ended in a V4 cut short in the sensor keep-out's blockage at
+    # (179.904, 184.224) um, so the stage wrote no database. Held, the marker stays for sign-off's routing check.
     set marker_nets {}
+    if {[info exists ::env(ECO_MARKER_ROUTE)] && !$::env(ECO_MARKER_ROUTE)} {
+        foreach marker $markers {
+            lassign $marker type layer x y nets
+            utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s left as routed (ECO_MARKER_ROUTE = 0)" $type \
+                $layer $x $y [join $nets]]
+        }
+        set markers {}
+    }
     foreach marker $markers {
         lassign $marker type layer x y nets
         set own {}
