@@ -215,9 +215,10 @@ eco: final
 
 # Last repairs on the ECO variant's routed database against its own extraction (flow/eco_final.tcl): setup by
 # threshold-voltage swaps, slew and hold by buffers, and each router marker of the round by routing its nets again
-# with guides widened by FINAL_GUIDE_DILATION global-route cells. By default (FINAL_ROUTER = held) flow/eco_final_route.py then routes only the changed nets, with every other
-# wire held as fixed shapes; FINAL_ROUTER = router runs the router on the whole database in attempts instead, which in
-# f15 and f16's first trial stopped at DRT-1231 on an untouched net. Redone when its inputs change.
+# inside their pins' bounding box. By default (FINAL_ROUTER = held) flow/eco_final_route.py then routes only the
+# changed nets, with every other wire held as fixed shapes; FINAL_ROUTER = router runs the router on the whole
+# database in attempts instead, which in f15 and f16's first trial stopped at DRT-1231 on an untouched net. Redone
+# when its inputs change.
 FINAL_VARIANT ?= eco_final
 FINAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(FINAL_VARIANT)
 # Setup: the ECO variant's own extraction and sign-off's differ by a few picoseconds, so the swaps aim above zero.
@@ -232,9 +233,10 @@ FINAL_ROUTER ?= held
 # (f16's held route, with the guides as global route left them, kept one marker against the sensor halo's blockage)
 FINAL_RELEASE_ROUNDS ?= 2
 FINAL_GUIDE_DILATION ?= 1
-# The ECO round's router markers: their nets routed again with widened guides (1), or left as routed for sign-off's
-# routing check (0). In f17 the rerouted _07354_ ended in a V4 cut short in the sensor keep-out's blockage.
-FINAL_MARKER_ROUTE ?= 0
+# The ECO round's router markers: their nets routed again inside their pins' bounding box grown by FINAL_BOX_MARGIN
+# um, outside the sensor keep-out on M1 to M4 (1), or left as routed for sign-off's routing check (0)
+FINAL_MARKER_ROUTE ?= 1
+FINAL_BOX_MARGIN ?= 3.0
 # Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
 FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
@@ -246,7 +248,7 @@ FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_fina
 	ECO_MARKER_ROUTE=$(FINAL_MARKER_ROUTE)
 .PHONY: eco-final
 eco-final: eco
-	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_GUIDE_DILATION) $(FINAL_MARKER_ROUTE) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(FINAL_INPUTS); echo $(FINAL_SETUP_MARGIN) $(FINAL_SLEW_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_ROUTER) $(FINAL_RELEASE_ROUNDS) $(FINAL_GUIDE_DILATION) $(FINAL_MARKER_ROUTE) $(FINAL_BOX_MARGIN) $(FINAL_ROUTE_RETRIES)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "final repairs up to date"; exit 0; \
 	fi; \
@@ -260,7 +262,7 @@ eco-final: eco
 	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
 	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
 	  round=0; \
-	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
+	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) FINAL_BOX_MARGIN=$(FINAL_BOX_MARGIN) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
 	    round=$$((round + 1)); \
 	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || { [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ] && \
 	      [ ! -s $(FINAL_RESULTS)/5_10_final_widen_next ]; }; then \

@@ -9,8 +9,8 @@
 #   the incremental global route opens;
 # - slew by a buffer halfway along each net over the limit, whose two halves are routed again;
 # - hold by buffers, only where the swaps or the buffers left a miss below ECO_HOLD_MARGIN;
-# - each router marker of the round by routing its nets again, in the held route with guides widened by
-#   FINAL_GUIDE_DILATION global-route cells on every side (ECO_MARKER_ROUTE = 1), or not at all (= 0).
+# - each router marker of the round by routing its nets again, in the held route inside their pins' bounding box
+#   and outside the sensor keep-out on M1 to M4 (ECO_MARKER_ROUTE = 1), or not at all (= 0).
 # Unchanged cells stay locked while the new ones are legalized, and the router keeps every routed net.
 # Any marker left on a changed net stops the stage.
 #
@@ -207,16 +207,18 @@ if {$attempt == 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     final_figures "after repair, routed parasitics where the wires stay"
 
-    # Nets of the markers: their wires go, and the held route gives them guides widened by FINAL_GUIDE_DILATION
-    # global-route cells from its first round (5_10_final_widened_nets). No cell moves. f15 and f16 moved the cells
-    # of a marker's nets two rows away from it (_83485_, the load of _07354_ under the sensor halo), which did not
-    # clear the marker, since the net's guide kept its M4 run in the global-route cell row under the halo's edge;
-    # and f17's first run showed that the move also changes the other nets of the moved cell: net10673, whose own
-    # wire passed west of the halo, got a new global route across the halo and was left with a V4 cut in the
-    # blockage over it. Widening the guide of _07354_ alone cleared its marker in that run.
-    # ECO_MARKER_ROUTE = 0 leaves the markers' nets as the ECO round routed them: in f17's second run the widened
-    # guide of _07354_, with its cells in place, ended in a V4 cut short in the sensor keep-out's blockage at
-    # (179.904, 184.224) um, so the stage wrote no database. Held, the marker stays for sign-off's routing check.
+    # Nets of the markers: their wires go, and the held route routes them inside their pins' bounding box grown by
+    # FINAL_BOX_MARGIN on M1 to M6, without M1 to M4 over the sensor keep-out (5_10_final_boxed_nets and
+    # 5_10_final_keepout). No cell moves. Tried before, on _07354_ (M3 spacing to the halo's blockage):
+    # - f15 and f16 moved the cells of a marker's nets two rows away from it (_83485_, its load under the halo),
+    #   which did not clear the marker, since the net's global route kept its M4 run in the global-route cell row
+    #   under the halo's edge; and the move changes the moved cell's other nets too: in f17's first run net10673,
+    #   whose own wire passed west of the halo, got a new global route across it and a V4 cut in its blockage;
+    # - f17's second run, the cells in place and the net's guides widened by one global-route cell: the router put a
+    #   V4 cut into the keep-out's blockage at (179.904, 184.224) um, since the guides, made from global-route cells
+    #   that the keep-out's edge cuts, cross the keep-out on M4.
+    # A probe on the ECO variant with the bounding-box guides (3 um margin) routed _07354_ with no marker.
+    # ECO_MARKER_ROUTE = 0 leaves the markers' nets as the ECO round routed them, for sign-off's routing check.
     set marker_nets {}
     if {[info exists ::env(ECO_MARKER_ROUTE)] && !$::env(ECO_MARKER_ROUTE)} {
         foreach marker $markers {
@@ -243,7 +245,7 @@ if {$attempt == 0} {
         if {![llength $own]} {
             error "$type on $layer at ($x, $y): no routed signal net among [join $nets]"
         }
-        utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s routed again, with widened guides" $type $layer \
+        utl::info FLW 952 [format "%s on %s at (%.3f, %.3f): %s routed again, inside its bounding box" $type $layer \
             $x $y [join $own]]
     }
 
@@ -295,11 +297,14 @@ if {$attempt == 0} {
         }
     }
     close $channel
-    # The markers' nets, whose guides the held route widens from its first round
-    set channel [open $::env(RESULTS_DIR)/5_10_final_widened_nets w]
+    # The markers' nets, which the held route routes inside their bounding box, and the sensor keep-out in dbu
+    set channel [open $::env(RESULTS_DIR)/5_10_final_boxed_nets w]
     foreach name $marker_nets {
         puts $channel $name
     }
+    close $channel
+    set channel [open $::env(RESULTS_DIR)/5_10_final_keepout w]
+    puts $channel [evpn::sensor_keepout]
     close $channel
     # ECO_FINAL_ROUTER = held (the default): flow/eco_final_route.py routes the changed nets with every other wire
     # held; = router: the router runs here on the whole database, in attempts.

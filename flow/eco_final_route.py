@@ -14,7 +14,8 @@
 # changed net touches a kept net, that kept net is written to 5_10_final_release_next: 'make eco-final' adds it to
 # 5_10_final_released_nets and runs the route again, with that net's wire removed and routed as well. The changed nets
 # in such markers go to 5_10_final_widen_next, and in the next round to 5_10_final_widened_nets, whose nets' guides are
-# widened by FINAL_GUIDE_DILATION global-route cells.
+# widened by FINAL_GUIDE_DILATION global-route cells. The nets of 5_10_final_boxed_nets (the ECO round's markers) are
+# routed inside their pins' bounding box grown by FINAL_BOX_MARGIN, outside the sensor keep-out on M1 to M4.
 
 import os
 import re
@@ -111,9 +112,8 @@ info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to ro
 # Guides widened in a later round. The router keeps a net's wires inside its guides, and with every other wire held it
 # cannot make room there: in f16 the guide of _07354_ held its M4 run to the global-route cell row y = 177.27 to
 # 177.84 um, whose one free M4 track (y = 177.468 um) lies under the sensor halo's M3 blockage, so its drop to M3 broke
-# the spacing to the blockage in every iteration. The nets of the ECO round's markers (written to
-# 5_10_final_widened_nets by flow/eco_final.tcl), and any changed net left in a marker of an earlier round (written
-# to 5_10_final_widen_next, which 'make eco-final' adds to that list), get their guides widened by
+# the spacing to the blockage in every iteration. A changed net left in a marker of an earlier round (written to
+# 5_10_final_widen_next, which 'make eco-final' adds to 5_10_final_widened_nets) gets its guides widened by
 # FINAL_GUIDE_DILATION global-route cells on every side, so that the router can take another track and change layer
 # where the held wires leave room. Only those nets: widened on every changed net in a trial on f16's database, the
 # guides cleared _07354_ but let net10673 drop from M5 onto V4 through the sensor's blockage (a cut short), where its
@@ -159,6 +159,77 @@ if widen:
         widened += len(guides)
     info(f"{widened} guides of {len(widen)} nets widened by {dilation} global-route cells "
          f"({step_x / 1000:.2f} x {step_y / 1000:.2f} um each): {' '.join(sorted(widen))}")
+
+# Nets routed inside their pins' bounding box: the ECO round's marker nets (5_10_final_boxed_nets, from
+# flow/eco_final.tcl). Their guides are that box grown by FINAL_BOX_MARGIN um on M1 to M6, wires and vias alike,
+# without the sensor keep-out (5_10_final_keepout, in dbu) on M1 to M4 and on the vias from M4 to M5: no net but the
+# sensor's own may have a shape on M1 to M4 over the keep-out. Guides made from global-route cells cross the keep-out
+# where its edge cuts a cell, and there the router put a V4 cut into the keep-out's blockage (f17).
+boxed_file = os.path.join(results, "5_10_final_boxed_nets")
+boxed = set()
+if os.path.exists(boxed_file):
+    with open(boxed_file) as handle:
+        boxed = set(line.strip() for line in handle if line.strip())
+if boxed:
+    unknown = sorted(boxed - changed)
+    if unknown:
+        fail(f"nets to route inside their bounding box are not routed in this round: {' '.join(unknown)}")
+    margin = float(os.environ.get("FINAL_BOX_MARGIN", "") or 0)
+    if margin <= 0:
+        fail(f"{len(boxed)} nets to route inside their bounding box, but FINAL_BOX_MARGIN is not above 0")
+    with open(os.path.join(results, "5_10_final_keepout")) as handle:
+        keep = [int(value) for value in handle.read().split()]
+    if len(keep) != 4 or keep[0] >= keep[2] or keep[1] >= keep[3]:
+        fail(f"5_10_final_keepout: no box in {keep}")
+
+    def outside(box, hole):
+        x1, y1, x2, y2 = box
+        k1, l1, k2, l2 = hole
+        if k2 <= x1 or k1 >= x2 or l2 <= y1 or l1 >= y2:
+            return [box]
+        parts = []
+        if l1 > y1:
+            parts.append((x1, y1, x2, l1))
+        if l2 < y2:
+            parts.append((x1, l2, x2, y2))
+        if k1 > x1:
+            parts.append((x1, max(y1, l1), k1, min(y2, l2)))
+        if k2 < x2:
+            parts.append((k2, max(y1, l1), x2, min(y2, l2)))
+        return parts
+
+    names = ["M1", "M2", "M3", "M4", "M5", "M6"]
+    layers = [design.getDb().getTech().findLayer(name) for name in names]
+    if None in layers:
+        fail("the technology lacks one of the layers M1 to M6")
+    die = block.getDieArea()
+    grow = int(round(margin * block.getDbUnitsPerMicron()))
+    for name in sorted(boxed):
+        net = block.findNet(name)
+        xs, ys = [], []
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+        if len(xs) < 4:
+            fail(f"net {name} has fewer than two pins to route inside their bounding box")
+        area = (max(die.xMin(), min(xs) - grow), max(die.yMin(), min(ys) - grow),
+                min(die.xMax(), max(xs) + grow), min(die.yMax(), max(ys) + grow))
+        net.clearGuides()
+        count = 0
+        for index, layer in enumerate(layers):
+            # The wire guide on this layer and the via guide up to the next, both off the keep-out up to M4
+            parts = outside(area, keep) if index < 4 else [area]
+            for above in ([layer] + layers[index + 1:index + 2]):
+                for part in parts:
+                    odb.dbGuide_create(net, layer, above, odb.Rect(*part), False)
+                    count += 1
+        info(f"{name}: {count} guides over ({area[0] / 1000:.3f}, {area[1] / 1000:.3f}) to "
+             f"({area[2] / 1000:.3f}, {area[3] / 1000:.3f}) um on M1 to M6, outside the sensor keep-out on M1 to M4")
 
 # The router recomputes pin access and writes it back; with the instances' access points of the earlier route still
 # in the database it crashed writing them (signal 11 in dbITerm::setAccessPoint, on the flow's gcd design), so they
@@ -223,7 +294,7 @@ if ours:
             handle.write("\n".join(touched) + "\n")
         info(f"kept nets in markers on the changed nets, released for the next round: {' '.join(touched)}")
     # Changed nets in those markers whose guides are not yet widened get wider guides in the next round.
-    narrow = sorted(set(name for marker in ours for name in marker[4]).intersection(changed) - widen)
+    narrow = sorted(set(name for marker in ours for name in marker[4]).intersection(changed) - widen - boxed)
     if narrow:
         with open(os.path.join(results, "5_10_final_widen_next"), "w") as handle:
             handle.write("\n".join(narrow) + "\n")
