@@ -171,8 +171,8 @@ check-vdda-drop-bad:
 
 # Hand-off views in build/views, each timing view in a session of its own. VIEWS_ODB and VIEWS_GDS take another
 # database, such as a placed one, to try the script on.
-VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 views:
 	for step in layout slow typical fast check; do \
 	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(CURDIR)/build/views \
@@ -291,12 +291,11 @@ eco-final: eco
 	$(ORFS_FINAL) do-6_report do-gds; \
 	echo $$now > $(FINAL_RESULTS)/final.inputs
 
-# Sign-off: the flow to GDS, the ECO round, the whole sign-off run on the ECO variant, then the project's own checks
-# on its final database and their bad cases. The own checks but the VDDA drop, which reads sign-off's ir, run beside
-# the sign-off run. Every part runs, and the target fails if any part failed. The last repairs (make eco-final) join
-# it once their route completes: in f16 their held route left one marker at the sensor halo's blockage.
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-signoff: eco
+# Sign-off: the flow to GDS, the ECO round, the last repairs, the whole sign-off run on their variant (eco_final), then
+# the project's own checks on its final database and their bad cases. The own checks but the VDDA drop, which reads
+# sign-off's ir, run beside the sign-off run. Every part runs, and the target fails if any part failed.
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+signoff: eco-final
 	@mkdir -p build/checks
 	status=0; \
 	( $(MAKE) --no-print-directory signoff-bad && $(MAKE) --no-print-directory signoff-checks-layout ) \

@@ -6,11 +6,10 @@ patience = 4
 # the two together and the flow balances their trees.
 related_clocks = [["axi_clk", "clk"]]
 
-# Flow variant and layout stage of the database: the ECO round's (make eco). -D variant=eco_final turns to the last
-# repairs (make eco-final, whose route did not complete in f15 and f16), and -D variant=base -D layout=3_place to the
-# placed one.
+# Flow variant and layout stage of the database: the last repairs' (make eco-final). -D variant=eco turns to the ECO
+# round's, and -D variant=base -D layout=3_place to the placed one.
 [vars]
-variant = "eco"
+variant = "eco_final"
 layout = "6_final"
 
 [files]

@@ -141,9 +141,9 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make ci` | sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed |
 | `make eco` | the ECO round on the routed base variant: clock sinks far from their leaf buffer moved to a nearer leaf, slew, hold and setup repair against the flow's own extraction, then the whole block routed again from a fresh global route, final report and GDS in the eco variant; redone when the content of its inputs changes |
-| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by routing its nets again with guides one global-route cell wider on every side, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; in up to two more rounds, a kept net in a marker on a changed net is released and routed too, and a changed net left in a marker gets widened guides), final report and GDS in the eco_final variant; redone when the content of its inputs changes; in f16 its route left one marker (M3 spacing to the sensor halo's blockage), so it is not yet part of `make signoff` |
-| `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets and name the kept net in them; and the route again with that net released |
-| `make signoff` | the flow to GDS, the ECO round, the whole `signoff run` on the ECO variant (the last repairs join once their route completes), then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
+| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by routing its nets again inside their pins' bounding box grown by 3 um and outside the sensor keep-out on M1 to M4, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; in up to two more rounds, a kept net in a marker on a changed net is released and routed too, and a changed net left in a marker gets widened guides), final report and GDS in the eco_final variant; redone when the content of its inputs changes |
+| `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened |
+| `make signoff` | the flow to GDS, the ECO round, the last repairs, the whole `signoff run` on the eco_final variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
 | `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
 | `make secded-mutant-check` | the SEC-DED decoder in its use against the surviving mutant (must match) and an observable one (must differ); in CI |
