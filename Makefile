@@ -157,6 +157,8 @@ check-floorplan-bad:
 
 # VDDA drop, read from the ir check of a whole sign-off run
 SIGNOFF_RUN ?= build/signoff/evpn_engine
+# Further options of the sign-off run of make signoff, such as --record or --release
+SIGNOFF_FLAGS ?=
 check-vdda-drop:
 	python3 scripts/check_vdda_drop.py $(SIGNOFF_RUN)
 
@@ -300,7 +302,7 @@ signoff: eco-final
 	status=0; \
 	( $(MAKE) --no-print-directory signoff-bad && $(MAKE) --no-print-directory signoff-checks-layout ) \
 	  > build/checks/signoff_own.log 2>&1 & own=$$!; \
-	signoff run signoff/evpn_engine.toml --out $(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/evpn_engine.toml --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-vdda-drop || status=1; \
 	wait $$own || { status=1; echo "own checks or their bad cases failed"; }; \
 	cat build/checks/signoff_own.log; \
