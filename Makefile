@@ -241,7 +241,7 @@ FINAL_MARKER_ROUTE ?= 1
 FINAL_BOX_MARGIN ?= 3.0
 # Route attempts after the first, each after a DRT-1231 stop (FINAL_ROUTER = router only)
 FINAL_ROUTE_RETRIES ?= 3
-FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
+FINAL_INPUTS = flow/eco_final.tcl flow/eco_final_route.py flow/eco_final_avoid.txt flow/rows.tcl flow/setup.tcl $(ECO_RESULTS)/6_1_fill.odb \
 	$(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.spef $(WORK_HOME)/reports/asap7/evpn_engine/$(ECO_VARIANT)/5_9_eco_drc.rpt
 ORFS_FINAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(FINAL_VARIANT),$(ORFS))
 FINAL_ENV = ECO_FINAL_ROUTER=$(FINAL_ROUTER) ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
@@ -264,7 +264,8 @@ eco-final: eco
 	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
 	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
 	  round=0; \
-	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) FINAL_BOX_MARGIN=$(FINAL_BOX_MARGIN) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
+	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) FINAL_BOX_MARGIN=$(FINAL_BOX_MARGIN) \
+	    FINAL_AVOID_FILE=$(CURDIR)/flow/eco_final_avoid.txt $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
 	    round=$$((round + 1)); \
 	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || { [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ] && \
 	      [ ! -s $(FINAL_RESULTS)/5_10_final_widen_next ]; }; then \
@@ -351,7 +352,8 @@ bench-window-bad:
 # The held route of the last repairs (flow/eco_final_route.py) on the flow's gcd design: routed clean with its
 # changed nets; stopped when the router runs only its first iteration and leaves markers on them, naming the kept net
 # in those markers for release and the changed nets for wider guides; and routed clean again with that net released
-# and those guides widened.
+# and those guides widened. The first route also keeps off a box of an avoid file, and a malformed avoid file stops
+# the script.
 .PHONY: eco-final-route-trial
 TRIAL_DIR ?= $(CURDIR)/build/eco_final_route_trial
 TRIAL_FILL = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
@@ -361,9 +363,15 @@ eco-final-route-trial:
 	rm -rf $(TRIAL_DIR)/res $(TRIAL_DIR)/rep; mkdir -p $(TRIAL_DIR)/rep
 	GCD_ODB=$(TRIAL_DIR)/gcd/results/asap7/gcd/base/5_route.odb TRIAL_DIR=$(TRIAL_DIR) \
 	  openroad -exit -no_splash tests/cases/eco_final_route_gcd.tcl > $(TRIAL_DIR)/prep.log 2>&1
-	FINAL_GUIDE_DILATION=1 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
+	FINAL_GUIDE_DILATION=1 FINAL_AVOID_FILE=tests/cases/eco_final_avoid_gcd.txt RESULTS_DIR=$(TRIAL_DIR)/res \
+	  REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/good.log 2>&1
 	grep -q 'FLW-0960\] 6_1_fill.odb written' $(TRIAL_DIR)/good.log
+	grep -q 'FLW-0960\] route keeps off M3 at (0.100, 0.100) to (0.200, 0.200) um' $(TRIAL_DIR)/good.log
+	if FINAL_AVOID_FILE=tests/cases/eco_final_avoid_bad.txt RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep \
+	  FILL_CELLS="$(TRIAL_FILL)" openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py \
+	  > $(TRIAL_DIR)/avoid_bad.log 2>&1; then echo "a malformed avoid file passed"; exit 1; fi
+	grep -q 'FLW-0961\] tests/cases/eco_final_avoid_bad.txt:1: no layer M2 or an empty box' $(TRIAL_DIR)/avoid_bad.log
 	if FINAL_GUIDE_DILATION=1 DETAILED_ROUTE_END_ITERATION=0 RESULTS_DIR=$(TRIAL_DIR)/res REPORTS_DIR=$(TRIAL_DIR)/rep FILL_CELLS="$(TRIAL_FILL)" \
 	  openroad -python -exit -no_splash -threads 2 flow/eco_final_route.py > $(TRIAL_DIR)/bad.log 2>&1; then \
 	  echo "the route stopped after its first iteration passed"; exit 1; fi

@@ -231,6 +231,30 @@ if boxed:
         info(f"{name}: {count} guides over ({area[0] / 1000:.3f}, {area[1] / 1000:.3f}) to "
              f"({area[2] / 1000:.3f}, {area[3] / 1000:.3f}) um on M1 to M6, outside the sensor keep-out on M1 to M4")
 
+# Obstructions for the route only (FINAL_AVOID_FILE, flow/eco_final_avoid.txt): places where sign-off's drc found a
+# changed net's wire breaking a rule of the deck that the router does not know. Removed again after the route.
+avoid = []
+avoid_file = os.environ.get("FINAL_AVOID_FILE", "").strip()
+if avoid_file:
+    dbu = block.getDbUnitsPerMicron()
+    with open(avoid_file) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) < 5:
+                fail(f"{avoid_file}:{number}: not LAYER X1 Y1 X2 Y2 and a reason")
+            layer = design.getDb().getTech().findLayer(words[0])
+            try:
+                x1, y1, x2, y2 = (int(round(float(value) * dbu)) for value in words[1:5])
+            except ValueError:
+                fail(f"{avoid_file}:{number}: the box is not four numbers")
+            if layer is None or x1 >= x2 or y1 >= y2:
+                fail(f"{avoid_file}:{number}: no layer {words[0]} or an empty box")
+            avoid.append(odb.dbObstruction_create(block, layer, x1, y1, x2, y2))
+            info(f"route keeps off {words[0]} at ({x1 / dbu:.3f}, {y1 / dbu:.3f}) to ({x2 / dbu:.3f}, {y2 / dbu:.3f}) um: "
+                 f"{' '.join(words[5:])}")
+
 # The router recomputes pin access and writes it back; with the instances' access points of the earlier route still
 # in the database it crashed writing them (signal 11 in dbITerm::setAccessPoint, on the flow's gcd design), so they
 # go first.
@@ -249,6 +273,9 @@ for variable, option in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"), ("VIA_IN_PI
     if os.environ.get(variable, "").strip():
         options += f" {option} {os.environ[variable].strip()}"
 design.evalTclString(f"detailed_route -output_drc {drc} -verbose 1{options}")
+
+for obstruction in avoid:
+    odb.dbObstruction_destroy(obstruction)
 
 # Each held net gets its own wire back.
 for net, wire, swire, length in held:
