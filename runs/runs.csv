@@ -21,3 +21,8 @@ f15-eco2,6_final,-15.4,-29.2,0.3,0,1,9243.9,53.1,make eco with 4173f12 and the w
 f15-final,5_10_final (stopped),35.8,0.0,5.3,,138,,,make eco-final with 736796b on the second round: 17 VT swaps (setup +35.8 ps on kept wires), 2 slew buffers, 11 hold buffers, 1 cell moved off the marker, 29 nets rerouted; incremental detailed route: 746 markers after iteration 1, 138 after 2, stopped at DRT-1231 (found_entry[40] D) in iteration 3
 f16-eco,6_final,,,,0,1,,,make eco with f50ab48 on a new machine from an empty build: the base variant and the ECO round gave f15's figures at every point compared (setup +16.0 ps at the final report; ECO round 424 nets changed; 1 router marker); no sign-off run
 f16-final,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with 89200c9: 7 VT swaps before the incremental global route (setup +15.1 ps on the flow's extraction), 2 slew buffers, no hold buffer, 1 cell moved, 7 nets routed with 60631 nets held (10 min at 12 threads; peak 6.2 GB); 1 marker left (M3 spacing of _07354_ to the sensor halo blockage), so no database written
+f17a,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with 46e425d: f16's repairs (7 VT swaps; 2 slew buffers; _83485_ moved 2 rows) and guides widened one global-route cell for a changed net left in a marker: round 0 left the halo marker on _07354_; round 1 (_07354_ widened) cleared it but net10673 got a V4 cut short in the sensor keep-out's blockage at (181.344; 182.4); round 2 the same at (181.92; 182.4); no database
+f17b,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with fd5e5e2: no cell moved; _07354_ routed again with widened guides: V4 cut short of _07354_ in the keep-out's blockage at (179.904; 184.224); no database
+f17c,6_final,15.1,0.0,0.3,,0,,,make eco-final with 627b91b: the ECO round's marker net left as routed; 4 nets routed with no marker; flow's final report setup +15.09 ps; its sign-off run was stopped after 12 checks (all passed) once f17d was built
+f17d,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f6a7638 (marker net _07354_ routed inside its pins' bounding box + 3 um; outside the keep-out on M1 to M4; 0 markers) and make signoff --record at 82f50e4: FAIL; setup +15.1 ps and slew pass (pending rows stale); 1 marker of net10564 against net10078 at (298.79; 174.29) um (signoff drc M3.S.6 and routing Corner_Spacing/M3); the rest pass
+f17e,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f030927 (the marker net routed inside its bounding box; net10564 kept off the f17d corner-spacing spot by flow/eco_final_avoid.txt; 0 router markers) and make signoff SIGNOFF_FLAGS=--record at f030927: SIGNOFF PASS (28 passed); setup +15.1 ps; hold +0.3 ps at FF; slew worst 301 ps; ir VDD 2.22% VSS 2.46% VDDA 1.14%; own checks and bad cases pass
