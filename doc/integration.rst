@@ -7,10 +7,12 @@ block of 418 x 375 um and placed eight times on the chip, once per pipeline. It 
 VDD and VSS from the chip's grid on its M9 straps, and its own sensor supply VDDA from a dedicated bump. It leaves the
 middle third of M7 free over its whole height for the chip's buses.
 
-The figures in these notes come from run f15 (runs/f15_band_grid_signoff.rst) where a figure names f15, and from
-run f11 (runs/f11_clean_signoff.rst) elsewhere. f15's database is that of its second ECO round, which did not sign
-off (see `Open and estimated items`_), so the views that the chip receives for integration will come from the first
-signed-off run. The f15 views named below were written for trial.
+The figures in these notes come from run f17e (runs/f17_marker_box_route.rst) where a figure names f17, from run
+f15 (runs/f15_band_grid_signoff.rst) where it names f15, and from run f11 (runs/f11_clean_signoff.rst) elsewhere.
+f17e's database, the last repairs' variant, is the signed-off one (``SIGNOFF PASS``); it differs from f15's second ECO
+round only by 7 threshold-voltage swaps, 2 slew buffers and the 5 nets routed again, none of them at a port or a
+clock, so the pins, the grid and the clock figures of f15 stand for it. The views the chip receives come from
+``make views`` on f17e's database.
 
 Outline and pins
 ================
@@ -461,8 +463,8 @@ Hand-off views
 ``make views`` writes every view into ``build/views`` from the routed database, with each step in an OpenROAD session
 of its own. The Liberty views are written at three corners, one corner a session, because with several corners
 loaded ``write_timing_model`` gave the fast view the slow clock-to-output. A last step reads every view back and
-checks it (below); on f15's second-round database every check passed but the one of the arcs against the block's
-own timing, which fails on 31 outputs (below).
+checks it (below); on f15's second-round database and on f17e's signed-off one every check passed but the one of the
+arcs against the block's own timing, which fails on 31 outputs in f15 (below) and with the same worst figures in f17e.
 
 .. list-table::
    :header-rows: 1
@@ -571,20 +573,9 @@ Some of the block's figures rest on views that are not characterized, so they ar
 * Power and IR drop take the SRAMs' and the sensor's power only from their Liberty and the assumed figures (0.8 mW
   for each notice SRAM and 0.4 mW for the sensor), so the 92.9 mW and the drops are estimates.
 
-Run f15 left these misses, which stand in ``signoff/pending`` and must be closed before hand-off:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - In f15
-   * - Setup at SS
-     - -15.4 ps on 4 endpoints inside the block (``u_update_engine.mac_eng_write_data``). No port path is involved.
-   * - Slew
-     - 2 pins over 320 ps at SS (367.2 ps at worst) and 1 at TT and FF, on two long nets inside the block between
-       the band's edge and the SRAM tiers.
-   * - Routing
-     - One M3 spacing marker between a signal wire and the routing blockage over the sensor's halo.
-
-Hold, clock slew, DRC, LVS, the static drop and every functional check passed in f15's recorded sign-off run.
+Run f15 left setup at SS (-15.4 ps inside the block), slew (2 pins over 320 ps) and one router marker at the sensor
+halo open; the last repairs closed all three, and f17e's recorded sign-off run passed every check with nothing
+pending: setup +15.1 ps at SS, hold +0.3 ps at FF, no slew or capacitance miss, no router marker, DRC, LVS, the
+static drop (VDD 2.22%, VSS 2.46%, VDDA 1.14%) and every functional check. What stays open for the chip is the view
+arcs of the ``axi_rdata`` outputs and ``sensor_trip`` (Hand-off views, above): time them with 20 ps of margin on the
+view's clock-to-output, or from the block's netlist and SPEF.

@@ -3,8 +3,8 @@ f17: the last repairs complete, and the marker net is routed inside its bounding
 
 The build/ of f16 (same machine, commits up to ``892d98c``): the base variant and the ECO round were up to date by
 the content of their inputs and were not run again. ``make eco-final NUM_CORES=12`` ran four times (f17a to f17d,
-below) as the marker fix changed, then ``make signoff NUM_CORES=12 SIGNOFF_RUN=build/signoff/f17
-SIGNOFF_FLAGS=--record`` with commit ``@SIGNOFF1@`` on f17d's database.
+below) as the marker fix changed, then the sign-off run on f17d's database, one more fix (f17e) and the recorded
+sign-off run on f17e's, which passed.
 
 Cause
 -----
@@ -71,12 +71,89 @@ own extraction: setup +15.09 ps, TNS 0, no slew, capacitance or fanout violation
 Sign-off run
 ------------
 
-@SIGNOFF@
+f17d's sign-off run (``make signoff NUM_CORES=12 SIGNOFF_RUN=build/signoff/f17 SIGNOFF_FLAGS=--record`` at
+``82f50e4``, with f16's pending rows still in signoff/pending) ended ``SIGNOFF FAIL evpn_engine (not signed off): 24
+passed; failed: drc, slack, electrical; open: routing``. Slack and electrical failed only because nothing failed under
+their pending rows any more (setup at SS +15.093 ps; slew 0 pins over, worst 301.0 ps at ``_51529_/A``). drc and
+routing found one new marker, the same one twice:
+
+.. code-block:: text
+
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (298.79, 174.29) in evpn_engine; stock blocks have none
+   fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net10078 and net10564 at 298.791 174.287 um
+
+``net10564`` is the driver half of the slew buffer at (277.9, 236.8) um, a changed net; a query of the final
+database showed its new wire dropping from M4 to M3 at x = 298.809 um (y = 174.099 to 174.269 um) beside the held M3
+ends of ``net10078`` and ``_33035_`` (x up to 298.782 um). The router had reported no marker: it does not judge this
+rule between a wire it routes and a held special wire. The ECO variant has no wire of ``net10564`` there.
+
+f17e, commit ``f030927``: flow/eco_final_avoid.txt lists that spot (M3, x 298.790 to 298.862 um, y 174.050 to 174.330
+um, the column between those held wires and the next M3 wire east), and flow/eco_final_route.py makes each entry a
+routing obstruction for the route only and removes it before writing the database. ``make eco-final
+NUM_CORES=12`` (18:18 to 18:33 UTC) gave the lines above and
+``route keeps off M3 at (298.790, 174.050) to (298.862, 174.330) um``, 4 iterations (26, 4, 3, 0; 2 min 54 s), no
+marker; ``net10564`` now drops at x = 298.917 um. signoff/pending was emptied. Then ``make signoff NUM_CORES=12
+SIGNOFF_RUN=build/signoff/f17e SIGNOFF_FLAGS=--record`` at ``f030927`` (18:34 to 19:22 UTC):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed, 2339 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS evpn_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  vdda_drop              1.141% of 0.63 V, 7.19 mV at u_sensor_if.u_sensor (182.96, 191.844) (at most 2%, 12.6 mV)
+
+Its figures: setup +15.093 ps at SS (``u_update_engine.decided_way[0]`` to ``mac_eng_write_data[363]``), +165.2 ps
+at TT, +231.5 ps at FF; hold +25.7 ps at SS, +10.9 ps at TT, +0.3 ps at FF (``found_bucket[19]`` to a scan input of
+``eng_result_bucket[19]``); shift mode setup +1.79 ns, hold as func; slew 0 pins over (worst 301.0 ps at
+``_51529_/A``, SS), capacitance 0 pins over; clock slew 37.0 ps at TT; routing 0 violations, 0 opens of 60,666
+signal nets; drc no marker outside the stock classes in its 320 of 1,596 windows; lvs pass; ir VDD 2.22%, VSS 2.46%,
+VDDA 1.14%; power 92.9 mW; coverage lines 100%, branches 99.7%; mutants 29 of 30 and 20 of 20. In the same target
+the own checks on the final database passed (floorplan check: utilization 53.1%, SLVT 9.1% of 60,010 cells, 0 shapes
+on M1 to M4 over the keep-out, M7 band free; scan shift of 16 chains of 11,093 flops; four-state reset), and so did
+every bad case.
+
+``make views NUM_CORES=2`` on f17e's database, beside the sign-off run: every view check passed but arcs_slow
+(-17.12 ps at ``axi_rdata[15]``), arcs_typical (+10.75 ps) and arcs_fast (+11.10 ps at ``axi_rdata[0]``), the same
+figures as f15's views (README, Open).
 
 Before and after
 ----------------
 
-@TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ECO variant (f15 recorded sign-off)
+     - f17d (sign-off)
+     - f17e (recorded sign-off)
+   * - Setup at SS
+     - -15.4 ps (4 endpoints)
+     - +15.093 ps
+     - +15.093 ps
+   * - Slew over 320 ps
+     - 2 pins at SS (367.2 ps), 1 at TT and FF
+     - 0 (worst 301.0 ps)
+     - 0 (worst 301.0 ps)
+   * - Hold, worst corner
+     - +0.3 ps
+     - +0.3 ps
+     - +0.3 ps
+   * - Router markers (signoff routing)
+     - 1 (M3 spacing of ``_07354_`` to the halo's blockage)
+     - 1 (Corner_Spacing/M3, ``net10564`` and ``net10078``)
+     - 0
+   * - DRC (sampled windows)
+     - pass
+     - 1 (M3.S.6, the same spot)
+     - pass
+   * - Verdict
+     - OPEN (25 passed)
+     - FAIL (24 passed)
+     - PASS (28 passed)
 
 Attempts on the router marker
 -----------------------------
@@ -87,4 +164,10 @@ Attempts on the router marker
 4. f17a: the move, and guides widened by one global-route cell: the marker went, but the moved cell's other net got
    a V4 cut short in the keep-out.
 5. f17b: no move, widened guides: a V4 cut short of ``_07354_`` itself in the keep-out.
-6. f17d: no move, guides over the pins' bounding box without the keep-out on M1 to M4: no marker.
+6. f17d: no move, guides over the pins' bounding box without the keep-out on M1 to M4: no marker, and none at
+   sign-off in f17e.
+
+Not run in f17: a whole ``make signoff`` from a clean checkout (the base variant and the ECO round are f16's build).
+The held route's check of new wires against held ones is the router's own; sign-off's drc reads 320 of 1,596
+windows, and its routing check read the whole database and found nothing in f17e. Left alone: the port buffers of
+``axi_rdata`` and ``sensor_trip`` (views arcs check), the hold buffers on the scan shift paths.

@@ -7,74 +7,70 @@ addresses of decapsulated packets, ages them out, reports every MAC table change
 indirect table access over AXI4-Lite. It is one flat ASAP7 block at 1.0 GHz with 21 table SRAMs (`MAC_WAYS` = 5),
 two notice SRAMs and the thermal and voltage sensor as a black box.
 
-![Layout of run f15](runs/layout.png)
+![Layout of run f17](runs/layout.png)
 
-Run f15 after its second ECO round (`scripts/layout_picture.py` on its final database): the table SRAM columns west and
-east, the notice SRAMs, the sensor with its keep-out, the outline of the M7 band kept for the chip's buses, and the
-standard cells as density in 4 um squares. Routing is not drawn.
+Run f17's signed-off database, the last repairs' variant (`scripts/layout_picture.py` on its final database): the
+table SRAM columns west and east, the notice SRAMs, the sensor with its keep-out, the outline of the M7 band kept for
+the chip's buses, and the standard cells as density in 4 um squares. Routing is not drawn.
 
 ## Status
 
-The block is not signed off. The latest pass with a sign-off run is f15 (runs/f15_band_grid_signoff.rst): `make signoff NUM_CORES=12`
-in a clean clone of commit `4ca875e` up to the routed base variant and a first ECO round, then `make eco` again with
-commit `4173f12` (the same flow inputs up to the routed base variant, the ECO round's new margins and clock
-repeaters), then `signoff run signoff/evpn_engine.toml --record` on that ECO variant with commit `2183508`. The
-flow inputs of `2183508` equal those of `4ca875e` up to the routed base variant and those of `4173f12` for the ECO
-round, and later commits leave the inputs of the flow up to the ECO round unchanged (they add the last repairs,
-outside `make signoff`), so `make signoff` from a clean checkout of `2183508` or later rebuilds this database; f16
-rebuilt it with `make eco` at commit `f50ab48` and got f15's figures at every point it compared. f15's sign-off run
-ended `SIGNOFF OPEN` with 25 checks passed: setup at SS (-15.4 ps on 4 endpoints), slew (2 pins at SS, worst 367.2
-ps) and one router marker at the sensor halo's routing blockage stay open in signoff/pending with their attempts.
-The band grid within the deck's M6 width rules closed the static drop (VDD 2.22%, VSS 2.46%) with no M6.W.2
-marker; the capacitance miss and the clock slew miss are closed; hold, DRC, LVS, the functional checks and every
-own check pass.
+The block is signed off. `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (run f17e,
+runs/f17_marker_box_route.rst) on the last repairs' variant ended `SIGNOFF PASS evpn_engine: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` with signoff/pending empty, and every own check and
+its bad cases passed in the same target. It ran at commit `f030927`, whose flow inputs equal those of every later
+commit. Release 1.0 waits for `signoff run signoff/evpn_engine.toml --release`, started on this database after the recorded run; its result is not in this commit.
 
-The ECO round routes the whole block again after its repairs, and that route moves the last few paths by more than
-any margin the round keeps (runs/f15_band_grid_signoff.rst). The next step is the last repairs on the routed
-database with every other wire held (`make eco-final`: flow/eco_final.tcl, flow/eco_final_route.py). Run f16
-(runs/f16_held_route.rst) rebuilt the flow from an empty build/ with commit `f50ab48` on a new machine: the base
-variant and the ECO round gave f15's figures at every point compared. Its last repairs (commit `89200c9`) closed
-setup (+15.1 ps with 7 threshold-voltage swaps) and slew (2 buffers) on the flow's own extraction and routed the 7
-changed nets among 60,631 held nets in 10 minutes, but left the router marker at the sensor halo's blockage, so
-the stage wrote no database and is not yet part of `make signoff`; no sign-off run read it. The figures below stay
-those of f15's recorded sign-off run. Release 1.0 waits for a signed-off database; the hand-off views were written
-from f15's ECO variant for trial.
+The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) now complete: on the ECO
+round's routed database they swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's
+one marker net (`_07354_`, at the sensor halo) again inside its pins' bounding box and off the sensor keep-out on
+M1 to M4, and route these 5 nets among 60,633 held nets with no router marker (12 minutes in all). Sign-off found
+one more marker of the first such database (f17d): a corner-to-corner M3 spacing of a new wire beside a held one,
+a rule the router does not check against held wires; the route of f17e keeps that wire off that spot by an entry of
+flow/eco_final_avoid.txt. f17's record (runs/f17_marker_box_route.rst) lists the six attempts on the halo marker and
+the runs of this pass. The base variant and the ECO round come from f16's build,
+made with `make eco NUM_CORES=12` from an empty build/ at commit `f50ab48`, whose flow inputs up to the ECO round
+equal those of `f030927` (f16 reproduced f15's figures at every point compared); the last repairs were built anew
+from the ECO variant in f17e, with their inputs checked by content. A whole `make signoff` from a clean checkout of
+`f030927` was not run in this pass; on this machine it takes about 4 h 30 min to the ECO variant at 12 threads, 12
+minutes for the last repairs and 50 minutes for the sign-off run.
 
 ## Targets and measured figures
 
-The figures come from f15's second ECO round and its recorded sign-off run (`signoff run --record` at commit
-`2183508`, runs/f15_band_grid_signoff.rst, runs/signoff.csv), and the own checks from the same database. Paths
-through the SRAMs rest on their typical-only timing views with a 10% derate, so those figures are estimates; so are
-power and drop, since the SRAMs' and the sensor's power is only what their views state.
+The figures come from run f17's recorded sign-off run (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at
+commit `f030927`, runs/f17_marker_box_route.rst, runs/signoff.csv) on the last repairs' variant (eco_final), and the
+own checks from the same database. Paths through the SRAMs rest on their typical-only timing views with a 10%
+derate, so those figures are estimates; so are power and drop, since the SRAMs' and the sensor's power is only what
+their views state.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f15 |
-| ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f15 |
-| lookup latency | at most 8 cycles | 8 in every run | signoff bench, f15 |
-| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL) | signoff size, f15 |
-| cells after routing |  | 60,008 without fillers and taps | signoff placement, f15 |
-| setup at SS, func, routed | WNS not negative | -15.4 ps (4 endpoints), open in signoff/pending | signoff slack, f15 |
-| hold, func and shift, routed | WNS not negative | +0.3 ps (worst corner) | signoff slack, f15 |
-| slew | at most 320 ps | 2 pins over at SS (367.2 ps at _51617_/A, 322.5 ps), 1 at TT and FF, open in signoff/pending | signoff electrical, f15 |
-| capacitance | Liberty limits | pass | signoff electrical, f15 |
-| clock slew | at most 60 ps | 37.0 ps (pass) | signoff clocks, f15 |
-| utilization | 53% | 53.1% of the core (target 53 +- 5) | scripts/check_floorplan.tcl, f15 |
-| aspect ratio | 1.0 to 1.3 | width/height 1.115 (418.0 x 375.0 um) | scripts/check_floorplan.tcl, f15 |
-| SLVT share | at most 25% | 9.1% of 60008 cells (at most 25%) | scripts/check_floorplan.tcl, f15 |
-| sensor centre from die centre | at most 25 um | 20.0 um from the die centre (at most 25) | scripts/check_floorplan.tcl, f15 |
-| SRAM clearance to sensor | at least 15 um | nearest SRAM 46.0 um from the sensor (at least 15) | scripts/check_floorplan.tcl, f15 |
-| no M1 to M4 wire over sensor and halo but to its pins | none | 0 supply and 0 signal shapes on M1 to M4 over the keep-out outside the pin corridor, 60636 routed signal nets | scripts/check_floorplan.tcl, f15 |
-| M7 middle third free | no shape | M7 x 139.3 to 278.7 um: 0 pieces unblocked, 0 grid and 0 signal shapes inside | scripts/check_floorplan.tcl, f15 |
-| scan chains | 16, balanced | 11093 flops, lengths 767 767 768 767 768 767 768 767 767 768 767 768 767 768 322 27 | scripts/check_floorplan.tcl, f15 |
-| detailed route | no violation | 1 router marker (M3 spacing to the sensor halo's blockage), open in signoff/pending | signoff routing, f15 |
-| DRC | no class beyond a stock block's | no marker outside the classes stock blocks break too, in the 320 of 1,596 windows sampled (pass) | signoff drc, f15 |
-| LVS | clean | pass | signoff lvs, f15 |
-| power |  | 92.9 mW (estimate) | signoff power, f15 |
-| static drop, VDD and VSS | 3% | 2.22% and 2.46% | signoff ir, f15 |
-| static drop, VDDA | 2% | 1.141% of 0.63 V, 7.19 mV at u_sensor_if.u_sensor (182.96, 191.844) (at most 2%, 12.6 mV) | scripts/check_vdda_drop.py on signoff ir, f15 |
-| line and branch coverage | 90% | lines 100.0%, branches 99.7% | signoff coverage, f15 |
-| mutants | at least 85% drawn, 70% control | 96.7% drawn (29 of 30), 100% control; the survivor is shown unobservable by `make secded-mutant-check` | signoff mutants, f15 |
+| MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f17 |
+| ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f17 |
+| lookup latency | at most 8 cycles | 8 in every run | signoff bench, f17 |
+| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL) | signoff size, f17 |
+| cells after routing |  | 60,010 without fillers and taps | signoff placement, f17 |
+| setup at SS, func, routed | WNS not negative | +15.1 ps (u_update_engine.decided_way[0] to mac_eng_write_data[363]); TT +165.2 ps, FF +231.5 ps | signoff slack, f17 |
+| hold, func and shift, routed | WNS not negative | +0.3 ps at FF (found_bucket[19] to a scan input), +10.9 ps at TT, +25.7 ps at SS | signoff slack, f17 |
+| slew | at most 320 ps | 0 pins over; worst 301.0 ps at _51529_/A (SS) | signoff electrical, f17 |
+| capacitance | Liberty limits | 0 pins over; worst 9.5 fF of 23.0 at _79265_/Y | signoff electrical, f17 |
+| clock slew | at most 60 ps | 37.0 ps at TT | signoff clocks, f17 |
+| utilization | 53% | 53.1% of the core (target 53 +- 5) | scripts/check_floorplan.tcl, f17 |
+| aspect ratio | 1.0 to 1.3 | width/height 1.115 (418.0 x 375.0 um) | scripts/check_floorplan.tcl, f17 |
+| SLVT share | at most 25% | 9.1% of 60010 cells (at most 25%) | scripts/check_floorplan.tcl, f17 |
+| sensor centre from die centre | at most 25 um | 20.0 um from the die centre (at most 25) | scripts/check_floorplan.tcl, f17 |
+| SRAM clearance to sensor | at least 15 um | nearest SRAM 46.0 um from the sensor (at least 15) | scripts/check_floorplan.tcl, f17 |
+| no M1 to M4 wire over sensor and halo but to its pins | none | 0 supply and 0 signal shapes on M1 to M4 over the keep-out outside the pin corridor, 60638 routed signal nets | scripts/check_floorplan.tcl, f17 |
+| M7 middle third free | no shape | M7 x 139.3 to 278.7 um: 0 pieces unblocked, 0 grid and 0 signal shapes inside | scripts/check_floorplan.tcl, f17 |
+| scan chains | 16, balanced | 11093 flops, lengths 767 767 768 767 768 767 768 767 767 768 767 768 767 768 322 27; all 16 shifted and unloaded by `make scan-shift` | scripts/check_floorplan.tcl, scan shift simulation, f17 |
+| detailed route | no violation | 0 violations, 0 opens of 60,666 signal nets, 0 shorts | signoff routing, f17 |
+| DRC | no class beyond a stock block's | no marker outside the classes stock blocks break too, in the 320 of 1,596 windows sampled (pass) | signoff drc, f17 |
+| LVS | clean | pass (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck) | signoff lvs, f17 |
+| power |  | 92.9 mW at SS on the workload run (estimate) | signoff power, f17 |
+| static drop, VDD and VSS | 3% | 2.22% and 2.46% | signoff ir, f17 |
+| static drop, VDDA | 2% | 1.141% of 0.63 V, 7.19 mV at u_sensor_if.u_sensor (182.96, 191.844) (at most 2%, 12.6 mV) | scripts/check_vdda_drop.py on signoff ir, f17 |
+| line and branch coverage | 90% | lines 100.0% (1,046 of 1,046), branches 99.7% (397 of 398) | signoff coverage, f17 |
+| mutants | at least 85% drawn, 70% control | 96.7% drawn (29 of 30), 100% control (20 of 20); the survivor is shown unobservable by `make secded-mutant-check` | signoff mutants, f17 |
 
 ## Closed and open
 
@@ -95,37 +91,32 @@ Closed:
 - The hand-off view scripts (`make views`): SDC by mode, the sensor's views shipped, the timing views from an SDC
   without driving cells and port loads, and a read-back check of every view (its arcs check fails on 31 outputs,
   listed under Open).
+- Setup at SS (f17e: +15.1 ps, against -15.4 ps in f15's ECO round) by 7 threshold-voltage swaps in the last
+  repairs, made before the incremental global route on the routed database; slew (worst 301.0 ps against 367.2 ps)
+  by 2 buffers halfway along the long nets; the router marker at the sensor halo (net `_07354_`) by routing that
+  net again inside its pins' bounding box and off the keep-out on M1 to M4, after five attempts that did not close
+  it (runs/f17_marker_box_route.rst); and the last repairs' held route, which routes only the changed nets among
+  the kept wires.
+- Sign-off: `SIGNOFF PASS` in f17e with signoff/pending empty, and every own check with its bad cases.
 
 Open:
-- Setup at SS: -15.4 ps on 4 endpoints of `u_update_engine.mac_eng_write_data` in f15's second ECO round, from
-  `decided_way[0]` (signoff/pending; the first round's worst path, to bit 519, ran through a 52-load buffer and two
-  weak gates). The ECO round's own route of the whole block moves these paths by more than its margin. The last
-  repairs fix them with threshold-voltage swaps on the routed database (f16: +15.1 ps with 7 swaps on the flow's
-  extraction), which wait for the marker below.
-- Slew: 2 pins over 320 ps at SS (367.2 ps at `_51617_/A`), 1 at TT and FF, on long nets between the band's edge and
-  the SRAM tiers (signoff/pending). Attempts: slew margins of 20% and 35% at global route (f11, f13, f14), the ECO
-  round at 10% and 30% (f15), a buffer halfway in the last repairs (f15 not routed; f16 routed, no slew violation on
-  the flow's extraction, waiting for the marker below). The placement keeps the logic in a strip across the middle
-  of the band, and the first round's slew net ran 155 um up the band's east edge, where no cell stands; a placement
-  that spreads the logic along the band should shorten such nets (not tried).
-- One router marker (M3 spacing of net `_07354_` to the sensor halo's routing blockage, signoff/pending), left by
-  the second ECO round's route and again by the last repairs' held route in f16 after its load was moved two rows
-  down: the net's global route runs on M4 in the global-route cell row that holds the blockage's lower edge and
-  drops to M3 there. Three attempts (f15's second round, f15's and f16's last repairs) have not closed it. Keeping
-  that cell row free of new horizontal runs (a capacity adjustment on M3 and M4 under the halo's edge before the
-  incremental global route) or a cell-free margin of a few rows under the halo in the floorplan are the next fixes;
-  neither was tried.
-- The last repairs stage (`make eco-final`): its held route completes and leaves only the marker above (f16), so
-  it stops without writing a database; the ECO round's full route is the only completed path to sign-off.
+- Release 1.0: `signoff run --release` on f17e's database had not ended when this commit was made; the release is named in the README once it passes.
+- The hand-off views' arcs check: `make views NUM_CORES=2` on f17e's database fails arcs_slow, arcs_typical and
+  arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from the block's own
+  timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and FF), the same
+  figures as f15's views, in which 30 of the 32 `axi_rdata` outputs and `sensor_trip` were over 2 ps (the check
+  prints only the worst output, so f17e's count was not read). Their port buffers sit 71
+  to 148 um from their pins (f15's routed base, the same placement), so up to 75 ps of the path is port wire, which
+  a Liberty arc into a lumped load does not model. Placing these output buffers at their pins is the fix; not done.
+  doc/integration.rst asks the chip to time these outputs with 20 ps of margin or from the netlist and SPEF.
 - Hold buffers: 4,953 at the clock tree and 843 at global route in f15; f14 counted 3,758 of 6,583 on scan shift
   paths, nearly all between registers on different clock leaf nets (runs/f14_eco_signoff.rst). Chains stitched
   again in leaf order after the tree should remove most of them; not done.
-- The AXI read data outputs and `sensor_trip`: their port buffers sit 71 to 148 um from their pins (f15's routed
-  base), so 75 ps of the path to `axi_rdata[4]` at SS is port wire and its slew at the port reaches 276 ps. The
-  Liberty views' clock-to-output of 30 of the 32 `axi_rdata` outputs and of `sensor_trip` differs from the block's
-  own timing at 10 fF by -17.1 to +10.9 ps at SS (`make views` on f15's database, check arcs_slow fails); the other
-  190 clocked outputs are within 2 ps. Placing these output buffers at their pins (and repairing the longer inner
-  nets) is the fix; not done.
+- The last repairs' held route checks the changed nets' new wires against the held ones with the router's own
+  rules only: in f17d sign-off found a corner-to-corner M3 spacing between a new and a held wire that the router
+  had not reported. flow/eco_final_avoid.txt now keeps that spot free; other such pairs outside sign-off's sampled
+  DRC windows (320 of 1,596) would not be seen. signoff's routing check, which reads the whole database, found none
+  in f17e.
 - The flow's own date tracking of the RTL (ORFS rebuilds synthesis when an RTL file is newer than its netlist) is
   left as it is, so a fresh checkout resynthesizes.
 
@@ -141,8 +132,8 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make ci` | sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the landing checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan check, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow by stage, into build/flow; a stage is redone when a script it reads has changed |
 | `make eco` | the ECO round on the routed base variant: clock sinks far from their leaf buffer moved to a nearer leaf, slew, hold and setup repair against the flow's own extraction, then the whole block routed again from a fresh global route, final report and GDS in the eco variant; redone when the content of its inputs changes |
-| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by routing its nets again inside their pins' bounding box grown by 3 um and outside the sensor keep-out on M1 to M4, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; in up to two more rounds, a kept net in a marker on a changed net is released and routed too, and a changed net left in a marker gets widened guides), final report and GDS in the eco_final variant; redone when the content of its inputs changes |
-| `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened |
+| `make eco-final` | the last repairs on the ECO variant's routed database against its own extraction: setup by threshold-voltage swaps made before the incremental global route, slew and hold by buffers, each router marker of the round by routing its nets again inside their pins' bounding box grown by 3 um and outside the sensor keep-out on M1 to M4, then the changed nets routed with every other wire held as fixed shapes (flow/eco_final_route.py; in up to two more rounds, a kept net in a marker on a changed net is released and routed too, and a changed net left in a marker gets widened guides; the route keeps off the spots listed in flow/eco_final_avoid.txt, where sign-off found a rule the router does not check against held wires), final report and GDS in the eco_final variant; redone when the content of its inputs changes |
+| `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened; the first route also keeps off a box of an avoid list, and a malformed list stops the script |
 | `make signoff` | the flow to GDS, the ECO round, the last repairs, the whole `signoff run` on the eco_final variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
 | `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
@@ -154,8 +145,9 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make model` | the Murphi models of the table update protocol |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations |
 
-f15 on this machine at 12 threads: synthesis 1 min, floorplan 1, placement 12, clock tree 5, global route 16,
-detailed route 41, fill, report and GDS 4, then the ECO round about 60 minutes (its full route about 50), and the sign-off run 25 minutes.
-The last repairs' incremental route took 13 minutes an iteration at 12 threads before it stopped.
+f15 on another machine at 12 threads: synthesis 1 min, floorplan 1, placement 12, clock tree 5, global route 16,
+detailed route 41, fill, report and GDS 4, then the ECO round about 60 minutes (its full route about 50). On this
+machine f16's detailed route took 1 h 19 min and the ECO round about 1 h 50 min; f17e's last repairs took 12
+minutes (their held route 3) and the sign-off run about 50 minutes.
 
 build/ holds everything generated; nothing in it is committed.
