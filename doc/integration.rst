@@ -12,7 +12,7 @@ f15 (runs/f15_band_grid_signoff.rst) where it names f15, and from run f11 (runs/
 f17e's database, the last repairs' variant, is the signed-off one (``SIGNOFF PASS``); it differs from f15's second ECO
 round only by 7 threshold-voltage swaps, 2 slew buffers and the 5 nets routed again, none of them at a port or a
 clock, so the pins, the grid and the clock figures of f15 stand for it. The views the chip receives come from
-``make views`` on f17e's database.
+``make views`` on f17e's database, which is release 1.0 (``signoff run --release`` passed at commit ``d3124b8``).
 
 Outline and pins
 ================

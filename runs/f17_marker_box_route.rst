@@ -120,6 +120,23 @@ every bad case.
 (-17.12 ps at ``axi_rdata[15]``), arcs_typical (+10.75 ps) and arcs_fast (+11.10 ps at ``axi_rdata[0]``), the same
 figures as f15's views (README, Open).
 
+Release run
+-----------
+
+``signoff run signoff/evpn_engine.toml --release --out build/signoff/f17r`` in the same clone at commit ``d3124b8``
+(f17e's recorded runs/signoff.csv committed; flow inputs as ``f030927``), on the same database (19:24 to 20:08 UTC):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 564 s
+   PASS  routing      5 of 5 items passed, 2060 s
+   PASS  drc          3 of 3 items passed, 2130 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report.json gives ``release: true``. This is release 1.0.
+
 Before and after
 ----------------
 

@@ -26,3 +26,4 @@ f17b,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with fd5e5e2: no cell
 f17c,6_final,15.1,0.0,0.3,,0,,,make eco-final with 627b91b: the ECO round's marker net left as routed; 4 nets routed with no marker; flow's final report setup +15.09 ps; its sign-off run was stopped after 12 checks (all passed) once f17d was built
 f17d,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f6a7638 (marker net _07354_ routed inside its pins' bounding box + 3 um; outside the keep-out on M1 to M4; 0 markers) and make signoff --record at 82f50e4: FAIL; setup +15.1 ps and slew pass (pending rows stale); 1 marker of net10564 against net10078 at (298.79; 174.29) um (signoff drc M3.S.6 and routing Corner_Spacing/M3); the rest pass
 f17e,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f030927 (the marker net routed inside its bounding box; net10564 kept off the f17d corner-spacing spot by flow/eco_final_avoid.txt; 0 router markers) and make signoff SIGNOFF_FLAGS=--record at f030927: SIGNOFF PASS (28 passed); setup +15.1 ps; hold +0.3 ps at FF; slew worst 301 ps; ir VDD 2.22% VSS 2.46% VDDA 1.14%; own checks and bad cases pass
+f17r,6_final,15.1,0.0,0.3,,0,9244.1,53.1,signoff run --release at d3124b8 on f17e's database: SIGNOFF PASS (29 passed; record 18 of 18 within the committed figures); release 1.0

@@ -19,7 +19,7 @@ The block is signed off. `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (run
 runs/f17_marker_box_route.rst) on the last repairs' variant ended `SIGNOFF PASS evpn_engine: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` with signoff/pending empty, and every own check and
 its bad cases passed in the same target. It ran at commit `f030927`, whose flow inputs equal those of every later
-commit. Release 1.0 waits for `signoff run signoff/evpn_engine.toml --release`, started on this database after the recorded run; its result is not in this commit.
+commit. This is release 1.0: `signoff run signoff/evpn_engine.toml --release` on the same database at commit `d3124b8` (the recorded figures committed, flow inputs equal to `f030927`'s) ended `SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the release bars applied and its figures within the record (record: 18 of 18 items passed). Still open and listed below: the views' arcs check of 31 outputs, the hold buffers on scan shift paths, and a whole `make signoff` from a clean checkout, which was not run in this pass.
 
 The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) now complete: on the ECO
 round's routed database they swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's
@@ -97,10 +97,13 @@ Closed:
   net again inside its pins' bounding box and off the keep-out on M1 to M4, after five attempts that did not close
   it (runs/f17_marker_box_route.rst); and the last repairs' held route, which routes only the changed nets among
   the kept wires.
-- Sign-off: `SIGNOFF PASS` in f17e with signoff/pending empty, and every own check with its bad cases.
+- Sign-off: `SIGNOFF PASS` in f17e with signoff/pending empty, and every own check with its bad cases; release 1.0
+  with `signoff run --release` passing at commit `d3124b8` (29 passed, nothing open).
 
 Open:
-- Release 1.0: `signoff run --release` on f17e's database had not ended when this commit was made; the release is named in the README once it passes.
+- A whole `make signoff` from a clean checkout with an empty build/ was not run for release 1.0: the base variant and
+  the ECO round come from f16's rebuild from an empty build/ (commit `f50ab48`, the same flow inputs), and the last
+  repairs and the sign-off run were made anew in f17e.
 - The hand-off views' arcs check: `make views NUM_CORES=2` on f17e's database fails arcs_slow, arcs_typical and
   arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from the block's own
   timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and FF), the same
