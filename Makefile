@@ -39,7 +39,7 @@ FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
 GRID_SCRIPTS = flow/pdn.tcl flow/sensor_supply.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
 RESIZE_SCRIPTS = flow/place.tcl
-CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/cts.tcl
+CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/scan_leaf_order.tcl flow/cts.tcl
 GRT_SCRIPTS = flow/rows.tcl flow/grt.tcl
 
 .PHONY: synth floorplan place cts grt route final model ci ci-flow early check-floorplan stage-report clock-report hold-buffer-report ir-estimate flow-clean
@@ -173,13 +173,64 @@ check-vdda-drop-bad:
 
 # Hand-off views in build/views, each timing view in a session of its own. VIEWS_ODB and VIEWS_GDS take another
 # database, such as a placed one, to try the script on.
+# VIEWS_DIR and VIEWS_STEPS let a trial write a few of the views elsewhere.
 VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
+VIEWS_DIR ?= build/views
+VIEWS_STEPS ?= layout slow typical fast check
 views:
-	for step in layout slow typical fast check; do \
-	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(CURDIR)/build/views \
+	for step in $(VIEWS_STEPS); do \
+	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
 	done
+
+# Trial of the output port buffers at their pins (OUTPUT_BUFFERS_AT_PINS, flow/port_buffers.tcl), which the signed-off
+# flow does not set: the clock tree and global route in a variant of their own from the base variant's placed
+# database, then the slow timing view and the views' check on each global-routed database, the trial's and the base
+# variant's (placement parasitics, since neither is routed). The check's files item fails there by design, as the
+# GDS, SPEF and two corners are not written.
+PORT_TRIAL_VARIANT ?= port_trial
+PORT_TRIAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
+ORFS_PORT_TRIAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(PORT_TRIAL_VARIANT),$(ORFS)) OUTPUT_BUFFERS_AT_PINS=1
+.PHONY: port-buffer-trial
+port-buffer-trial:
+	@test -e $(RESULTS)/3_place.odb || { echo "port-buffer-trial: no placed database in $(RESULTS)"; exit 1; }
+	rm -rf $(PORT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT) \
+	  $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
+	mkdir -p $(PORT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/clock_period.txt $(RESULTS)/mem.json $(PORT_TRIAL_RESULTS)/
+	cp $(REPORTS)/scan_chains.txt $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/
+	$(ORFS_PORT_TRIAL) do-cts
+	$(ORFS_PORT_TRIAL) do-grt
+	-$(MAKE) --no-print-directory views FLOW_VARIANT=$(PORT_TRIAL_VARIANT) VIEWS_STEPS="layout slow check" \
+	  VIEWS_ODB=$(PORT_TRIAL_RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(PORT_TRIAL_VARIANT)
+	-$(MAKE) --no-print-directory views VIEWS_STEPS="layout slow check" \
+	  VIEWS_ODB=$(RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(FLOW_VARIANT)_grt
+	grep -h "FLW-091[67]" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/4_1_cts.log | tail -1
+	grep -h "arcs_slow" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/views_check.log \
+	  $(WORK_HOME)/logs/asap7/evpn_engine/$(FLOW_VARIANT)/views_check.log
+
+# Trial of the scan chains in clock leaf order (SCAN_LEAF_ORDER, flow/scan_leaf_order.tcl), which the signed-off flow
+# does not set: the clock tree and global route in a variant of their own from the base variant's placed database,
+# then the hold buffer report of both variants at the clock tree and at global route.
+SCAN_TRIAL_VARIANT ?= scan_trial
+SCAN_TRIAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)
+ORFS_SCAN_TRIAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(SCAN_TRIAL_VARIANT),$(ORFS)) SCAN_LEAF_ORDER=1
+.PHONY: scan-order-trial
+scan-order-trial:
+	@test -e $(RESULTS)/3_place.odb || { echo "scan-order-trial: no placed database in $(RESULTS)"; exit 1; }
+	rm -rf $(SCAN_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT) \
+	  $(WORK_HOME)/logs/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)
+	mkdir -p $(SCAN_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/clock_period.txt $(RESULTS)/mem.json $(SCAN_TRIAL_RESULTS)/
+	cp $(REPORTS)/scan_chains.txt $(WORK_HOME)/reports/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)/
+	$(ORFS_SCAN_TRIAL) do-cts
+	$(ORFS_SCAN_TRIAL) do-grt
+	for stage in 4_cts 5_1_grt; do \
+	  $(MAKE) --no-print-directory hold-buffer-report FLOW_VARIANT=$(SCAN_TRIAL_VARIANT) STAGE=$$stage || exit 1; \
+	  $(MAKE) --no-print-directory hold-buffer-report STAGE=$$stage || exit 1; \
+	done
+	grep -h "FLW-09\(18\|19\)" $(WORK_HOME)/logs/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)/4_1_cts.log
 
 # ECO round on the routed database: repair against the extracted parasitics of the base variant (the flow's own
 # 6_final.spef, from the same extraction rules as sign-off's), an incremental route, then the flow's own final report

@@ -358,6 +358,7 @@ if {$step eq "layout"} {
         set worst 0.0
         set worst_pin ""
         set unmatched {}
+        set over {}
         foreach line [split [string trim [contents $arrivals]] \n] {
             lassign [split $line \t] pin clock arrival
             if {[dict exists $::related_clock $pin] && [dict get $::related_clock $pin] ne $clock} continue
@@ -366,6 +367,9 @@ if {$step eq "layout"} {
                 continue
             }
             set difference [expr {[dict get $clocked($corner) $pin] - $arrival}]
+            if {abs($difference) > 2.0} {
+                lappend over [format "%s %+.2f" $pin $difference]
+            }
             if {abs($difference) >= abs($worst)} {
                 set worst $difference
                 set worst_pin $pin
@@ -383,6 +387,10 @@ if {$step eq "layout"} {
         result arcs_$corner [expr {$compared > 0 && ![llength $unmatched] && ![llength $untimed] && abs($worst) <= 2.0}] \
             [format "%d outputs, view less own timing at %g fF at most %+.2f ps (%s), no arc in the view: %s, no own arrival: %s" \
                 $compared $load $worst $worst_pin [lrange $unmatched 0 4] [lrange $untimed 0 4]]
+        # Every output over the tolerance, so that a run record can count them
+        if {[llength $over]} {
+            puts "VIEWS arcs_$corner [llength $over] outputs over 2 ps: [join $over {, }]"
+        }
     }
     if {[info exists clocked(slow)] && [info exists clocked(fast)]} {
         set order {}
