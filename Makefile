@@ -35,20 +35,45 @@ define restart
 	echo $$now > $$stamp
 endef
 
+# ORFS also rebuilds a stage when a file it depends on is newer than the stage's result, and a fresh checkout dates
+# every file anew, so it would rebuild a build/ of the same sources from synthesis. The repository's files among
+# ORFS's dependencies (the RTL, constraints, sensor views, the floorplan and grid scripts) are hashed by content into
+# build/flow/sources.sha1 when a build starts from an empty results folder; in a later checkout with the same
+# content, they are dated back to 2000-01-01, so that ORFS keeps the stages, which the content stamps of the hook
+# scripts above still guard. With other content nothing is touched and ORFS's dates decide.
+FLOW_DATED = $(sort $(shell git ls-files rtl constraints views) flow/floorplan.tcl flow/pdn.tcl)
+define source_dates
+	@mkdir -p $(WORK_HOME); \
+	now=$$(sha1sum $(FLOW_DATED) | sha1sum | cut -d' ' -f1); stamp=$(WORK_HOME)/sources.sha1; \
+	if [ -z "$$(ls -A $(WORK_HOME)/results 2>/dev/null)" ]; then \
+	  echo $$now > $$stamp; \
+	elif [ "$$(cat $$stamp 2>/dev/null)" = "$$now" ]; then \
+	  touch -d 2000-01-01 $(FLOW_DATED); echo "sources as in $$stamp: dated back for ORFS"; \
+	else \
+	  echo "sources differ from $$stamp or it is missing: ORFS's dates decide"; \
+	fi
+endef
+
+.PHONY: source-dates
+source-dates:
+	$(source_dates)
+
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
 GRID_SCRIPTS = flow/pdn.tcl flow/sensor_supply.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
 RESIZE_SCRIPTS = flow/place.tcl
-CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/scan_leaf_order.tcl flow/cts.tcl
+CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/cts.tcl
 GRT_SCRIPTS = flow/rows.tcl flow/grt.tcl
 
 .PHONY: synth floorplan place cts grt route final model ci ci-flow early check-floorplan stage-report clock-report hold-buffer-report ir-estimate flow-clean
 
 synth:
+	$(source_dates)
 	$(ORFS) synth
 	tclsh scripts/synth_cells.tcl $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_cells.txt
 
 floorplan:
+	$(source_dates)
 	$(call restart,2_1_floorplan.odb,$(FLOORPLAN_SCRIPTS))
 	$(call restart,2_4_floorplan_pdn.odb,$(GRID_SCRIPTS))
 	$(ORFS) floorplan
@@ -184,7 +209,8 @@ views:
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
 	done
 
-# Trial of the output port buffers at their pins (OUTPUT_BUFFERS_AT_PINS, flow/port_buffers.tcl), which the signed-off
+# Trial of the output port buffers at their pins (OUTPUT_BUFFERS_AT_PINS, flow/port_buffers_at_pins.tcl through
+# flow/trial_pre_cts.tcl), which the signed-off
 # flow does not set: the clock tree and global route in a variant of their own from the base variant's placed
 # database, then the slow timing view and the views' check on each global-routed database, the trial's and the base
 # variant's (placement parasitics, since neither is routed). The check's files item fails there by design, as the
@@ -206,11 +232,12 @@ port-buffer-trial:
 	  VIEWS_ODB=$(PORT_TRIAL_RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(PORT_TRIAL_VARIANT)
 	-$(MAKE) --no-print-directory views VIEWS_STEPS="layout slow check" \
 	  VIEWS_ODB=$(RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(FLOW_VARIANT)_grt
-	grep -h "FLW-091[67]" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/4_1_cts.log | tail -1
+	grep -h "FLW-0928" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/4_1_cts.log
 	grep -h "arcs_slow" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/views_check.log \
 	  $(WORK_HOME)/logs/asap7/evpn_engine/$(FLOW_VARIANT)/views_check.log
 
-# Trial of the scan chains in clock leaf order (SCAN_LEAF_ORDER, flow/scan_leaf_order.tcl), which the signed-off flow
+# Trial of the scan chains in clock leaf order (SCAN_LEAF_ORDER, flow/scan_leaf_order.tcl through
+# flow/trial_post_cts.tcl), which the signed-off flow
 # does not set: the clock tree and global route in a variant of their own from the base variant's placed database,
 # then the hold buffer report of both variants at the clock tree and at global route.
 SCAN_TRIAL_VARIANT ?= scan_trial

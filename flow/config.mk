@@ -77,6 +77,14 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 # Timing repair waits until the SDC has been read again against the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Trials only (make port-buffer-trial, make scan-order-trial): the signed-off flow sets neither, so its hooks and
+# their content stamps stay those of release 1.0.
+ifeq ($(OUTPUT_BUFFERS_AT_PINS),1)
+export PRE_CTS_TCL = $(FLOW_DIR)/trial_pre_cts.tcl
+endif
+ifeq ($(SCAN_LEAF_ORDER),1)
+export POST_CTS_TCL = $(FLOW_DIR)/trial_post_cts.tcl
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM clock buffers form the macro tree. Clustered over up to 333 um, a leaf buffer landed on the SRAM columns,
 # out of the legalizer's reach, so macro clusters stay within 20 um.

@@ -23,40 +23,15 @@ utl::info FLW 914 "$buffered input ports buffered"
 # functional loads, and placement's repeaters drive a port and other loads (run f11: 7 scan outputs straight from a
 # flop). insert_buffer would put such loads behind the port's buffer too, so the driver and the other loads move to
 # a new net, and the buffer joins it to the port's net, which keeps the port's name.
-#
-# With OUTPUT_BUFFERS_AT_PINS set, a port's own buffer left by placement away from its pin is moved to the pin as well.
-# A Liberty view made by write_timing_model takes the port's arrival with its wire and adds only the buffer's own
-# table delay for the chip's load, so a wire between buffer and pin is missing from the view's arcs (f15: port
-# buffers of axi_rdata 71 to 148 um from their pins, arcs up to -17.1 ps at SS).
 set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set at_pins [expr {[info exists ::env(OUTPUT_BUFFERS_AT_PINS)] && $::env(OUTPUT_BUFFERS_AT_PINS)}]
-set core [$block getCoreArea]
 set buffered 0
-set moved 0
-set moved_length 0.0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set items [$net getITerms]
     if {[llength $items] == 1 && [[lindex $items 0] isOutputSignal] &&
-        [string match {BUF*} [[[[lindex $items 0] getInst] getMaster] getName]]} {
-        set buffer [[lindex $items 0] getInst]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set master [$buffer getMaster]
-        set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
-        lassign [$buffer getLocation] x0 y0
-        set distance [evpn::microns [expr {abs($x - $x0) + abs($y - $y0)}]]
-        if {$at_pins && $distance > 1 && [$buffer getPlacementStatus] ni {FIRM LOCKED COVER}} {
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            incr moved
-            set moved_length [expr {$moved_length + $distance}]
-            utl::info FLW 917 "[evpn::plain_name $bterm]: buffer [$buffer getName] moved [format %.1f $distance] um to its pin"
-        }
-        continue
-    }
+        [string match {BUF*} [[[[lindex $items 0] getInst] getMaster] getName]]} continue
     if {[llength $items] == 1 && [string match {TIE*} [[[[lindex $items 0] getInst] getMaster] getName]]} continue
     incr buffered
     set inner [odb::dbNet_create $block "port_buffer_out_net_$buffered"]
@@ -68,9 +43,10 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
     set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
     set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$output_master getWidth])}]
     set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$output_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
-utl::info FLW 916 "$buffered output ports buffered; $moved port buffers moved to their pins, [format %.1f $moved_length] um in all"
+utl::info FLW 916 "$buffered output ports buffered"

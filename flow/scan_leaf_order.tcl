@@ -1,5 +1,5 @@
 # Scan chains stitched again in clock leaf order, once the tree is built (SCAN_LEAF_ORDER, a trial the signed-off flow
-# does not set)
+# does not set; sourced by flow/trial_post_cts.tcl)
 #
 # The chains are stitched after global placement by location alone (flow/scan_stitch.tcl), so neighbours in a chain
 # often hang on different leaf nets of the tree, and the clock skew between two leaves eats the shift path's hold
