@@ -578,4 +578,7 @@ halo open; the last repairs closed all three, and f17e's recorded sign-off run p
 pending: setup +15.1 ps at SS, hold +0.3 ps at FF, no slew or capacitance miss, no router marker, DRC, LVS, the
 static drop (VDD 2.22%, VSS 2.46%, VDDA 1.14%) and every functional check. What stays open for the chip is the view
 arcs of the ``axi_rdata`` outputs and ``sensor_trip`` (Hand-off views, above): time them with 20 ps of margin on the
-view's clock-to-output, or from the block's netlist and SPEF.
+view's clock-to-output, or from the block's netlist and SPEF. The cause is the wire between each of these ports'
+buffers and its pin (71 to 148 um), which ``write_timing_model`` leaves out of the arc. A trial with those buffers
+moved to their pins (runs/f18_clean_rebuild.rst) brought the slow view within 1.05 ps of the block's own timing at
+global route, on placement parasitics; it is not in a signed-off pass, and the views shipped are release 1.0's.

@@ -5,7 +5,7 @@ f03,3_place,125.0,0.0,-253.1,congestion 1.010,,7371,53.3,four MAC ways; landing 
 f04,3_place,94.1,0.0,-242.2,congestion 1.016,,8158,52.8,five MAC ways at 418 x 372 um; 3 um SRAM column gaps; all checks pass
 f05,4_1_cts (stopped),-95.7,-6226.8,-554.2,,,,,clock tree on f04: hold repair stopped at RSZ-0060 after 12540 buffers
 f06,4_1_cts,47.3,0.0,10.2,,,8962,,clock tree with a BUFx12f for each table SRAM; 5542 hold buffers; figures of make stage-report
-f07,5_1_grt,19.9,0.0,9.4,0,,9058,,global route with repair in flow/grt.tcl; cells lifted off the SRAM columns, legalizer reach 200 um; 1036 hold buffers
+f07,5_1_grt,19.9,0.0,9.4,0,,9058,,"global route with repair in flow/grt.tcl; cells lifted off the SRAM columns, legalizer reach 200 um; 1036 hold buffers"
 f08,6_final,10.5,0.0,-13.5,0,0,,53.4,routed and signed off whole: setup +10.5 ps at SS; hold -13.5 ps at SS and -11.3 ps at FF (scan inputs); router and antenna clean; 8 SRAMs left without clock by the tree builder
 f09,3_place,114.9,0.0,-245.2,,,8220,52.4,frozen RTL (no FSM extraction) at the fixed 418 x 375 um outline; landing checks and early sign-off pass
 f10,5_1_grt,15.9,0.0,0.5,0,,,,frozen RTL at 418 x 375 um: global route with no overflow; all 21 SRAM clock buffers on the tree; detailed route not started
@@ -18,12 +18,15 @@ f14-eco,6_final,23.6,0.0,1.5,0,0,9299,53.1,make eco with 4c455be on f14's base: 
 f15,6_final,16.0,0.0,-0.9,0,0,,53.1,make signoff from a clean checkout of 4ca875e (base variant; flow's own timing on its extraction): band M6 as pairs of 0.544 um straps at 2.7 um; global route setup +45.9 ps hold +15.0 ps; detailed route 0 markers
 f15-eco1,6_final,-11.0,-21.5,3.9,0,0,9235.0,53.1,ECO round of 4ca875e (don't-use list applied) and the whole signoff run of make signoff: FAIL; drc without M6.W.2; ir VDD 2.21% VSS 2.46% VDDA 1.14%; capacitance pass; setup -11.0 ps (2 endpoints); slew 1 pin 375.9 ps; clock slew 62.3 ps at TT
 f15-eco2,6_final,-15.4,-29.2,0.3,0,1,9243.9,53.1,make eco with 4173f12 and the whole signoff --record at 2183508 (OPEN; 25 passed) (setup margin 30 ps; slew margin 30%; clock repeaters): whole signoff FAIL; clocks pass; setup -15.4 ps (4 endpoints); slew 2 pins 367.2 ps; 1 router marker (M3 spacing to the sensor halo blockage)
-f15-final,5_10_final (stopped),35.8,0.0,5.3,,138,,,make eco-final with 736796b on the second round: 17 VT swaps (setup +35.8 ps on kept wires), 2 slew buffers, 11 hold buffers, 1 cell moved off the marker, 29 nets rerouted; incremental detailed route: 746 markers after iteration 1, 138 after 2, stopped at DRT-1231 (found_entry[40] D) in iteration 3
+f15-final,5_10_final (stopped),35.8,0.0,5.3,,138,,,"make eco-final with 736796b on the second round: 17 VT swaps (setup +35.8 ps on kept wires), 2 slew buffers, 11 hold buffers, 1 cell moved off the marker, 29 nets rerouted; incremental detailed route: 746 markers after iteration 1, 138 after 2, stopped at DRT-1231 (found_entry[40] D) in iteration 3"
 f16-eco,6_final,,,,0,1,,,make eco with f50ab48 on a new machine from an empty build: the base variant and the ECO round gave f15's figures at every point compared (setup +16.0 ps at the final report; ECO round 424 nets changed; 1 router marker); no sign-off run
-f16-final,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with 89200c9: 7 VT swaps before the incremental global route (setup +15.1 ps on the flow's extraction), 2 slew buffers, no hold buffer, 1 cell moved, 7 nets routed with 60631 nets held (10 min at 12 threads; peak 6.2 GB); 1 marker left (M3 spacing of _07354_ to the sensor halo blockage), so no database written
+f16-final,5_10_final (stopped),15.1,0.0,0.3,,1,,,"make eco-final with 89200c9: 7 VT swaps before the incremental global route (setup +15.1 ps on the flow's extraction), 2 slew buffers, no hold buffer, 1 cell moved, 7 nets routed with 60631 nets held (10 min at 12 threads; peak 6.2 GB); 1 marker left (M3 spacing of _07354_ to the sensor halo blockage), so no database written"
 f17a,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with 46e425d: f16's repairs (7 VT swaps; 2 slew buffers; _83485_ moved 2 rows) and guides widened one global-route cell for a changed net left in a marker: round 0 left the halo marker on _07354_; round 1 (_07354_ widened) cleared it but net10673 got a V4 cut short in the sensor keep-out's blockage at (181.344; 182.4); round 2 the same at (181.92; 182.4); no database
 f17b,5_10_final (stopped),15.1,0.0,0.3,,1,,,make eco-final with fd5e5e2: no cell moved; _07354_ routed again with widened guides: V4 cut short of _07354_ in the keep-out's blockage at (179.904; 184.224); no database
 f17c,6_final,15.1,0.0,0.3,,0,,,make eco-final with 627b91b: the ECO round's marker net left as routed; 4 nets routed with no marker; flow's final report setup +15.09 ps; its sign-off run was stopped after 12 checks (all passed) once f17d was built
 f17d,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f6a7638 (marker net _07354_ routed inside its pins' bounding box + 3 um; outside the keep-out on M1 to M4; 0 markers) and make signoff --record at 82f50e4: FAIL; setup +15.1 ps and slew pass (pending rows stale); 1 marker of net10564 against net10078 at (298.79; 174.29) um (signoff drc M3.S.6 and routing Corner_Spacing/M3); the rest pass
 f17e,6_final,15.1,0.0,0.3,,0,9244.1,53.1,make eco-final with f030927 (the marker net routed inside its bounding box; net10564 kept off the f17d corner-spacing spot by flow/eco_final_avoid.txt; 0 router markers) and make signoff SIGNOFF_FLAGS=--record at f030927: SIGNOFF PASS (28 passed); setup +15.1 ps; hold +0.3 ps at FF; slew worst 301 ps; ir VDD 2.22% VSS 2.46% VDDA 1.14%; own checks and bad cases pass
 f17r,6_final,15.1,0.0,0.3,,0,9244.1,53.1,signoff run --release at d3124b8 on f17e's database: SIGNOFF PASS (29 passed; record 18 of 18 within the committed figures); release 1.0
+f18-base,6_final,16.0,0.0,,0,0,,,make signoff NUM_CORES=12 from a clean checkout of release commit 969fa81 with an empty build on a new machine: the base variant (21:39 to 01:05 UTC; detailed route 1 h 58 min; 0 violations) gave f16's figures at every point compared (global route 454 slew and 842 + 1 hold buffers; setup +16.0 ps at the final report)
+t18-port,5_1_grt,46.7,0.0,15.0,0,,,,make port-buffer-trial NUM_CORES=3 with 1a69414 on f18's placed database: 103 output port buffers moved to their pins (3504.8 um); at global route 507 slew buffers and 865 + 1 hold buffers; views arcs_slow on placement parasitics +1.05 ps at most (pass) against 48 outputs over 2 ps (up to +27.87 ps) in the base variant; not in the signed-off flow
+t18-scan,5_1_grt,41.9,0.0,15.0,0,,,,make scan-order-trial NUM_CORES=2 with 1a69414 on f18's placed database: chains in clock leaf order (neighbours on different leaves 5837 to 802); hold buffers 5083 at the clock tree (base 4953) and 5468 at global route (base 5796); one-leaf scan hops at 14.3 ps of hold slack against the 15 ps repair margin; not in the signed-off flow
