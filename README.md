@@ -19,7 +19,8 @@ The block is signed off. `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (run
 runs/f17_marker_box_route.rst) on the last repairs' variant ended `SIGNOFF PASS evpn_engine: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` with signoff/pending empty, and every own check and
 its bad cases passed in the same target. It ran at commit `f030927`, whose flow inputs equal those of every later
-commit. This is release 1.0: `signoff run signoff/evpn_engine.toml --release` on the same database at commit `d3124b8` (the recorded figures committed, flow inputs equal to `f030927`'s) ended `SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the release bars applied and its figures within the record (record: 18 of 18 items passed). Still open and listed below: the views' arcs check of 31 outputs, the hold buffers on scan shift paths, and a whole `make signoff` from a clean checkout, which was not run in this pass.
+commit as long as the two trial settings added after the release (OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER) are off,
+as they are by default. This is release 1.0: `signoff run signoff/evpn_engine.toml --release` on the same database at commit `d3124b8` (the recorded figures committed, flow inputs equal to `f030927`'s) ended `SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the release bars applied and its figures within the record (record: 18 of 18 items passed). Still open and listed below: the views' arcs check of 31 outputs, the hold buffers on scan shift paths, and a whole `make signoff` from a clean checkout, which f18 started and did not finish.
 
 The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) now complete: on the ECO
 round's routed database they swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's
@@ -31,9 +32,14 @@ flow/eco_final_avoid.txt. f17's record (runs/f17_marker_box_route.rst) lists the
 the runs of this pass. The base variant and the ECO round come from f16's build,
 made with `make eco NUM_CORES=12` from an empty build/ at commit `f50ab48`, whose flow inputs up to the ECO round
 equal those of `f030927` (f16 reproduced f15's figures at every point compared); the last repairs were built anew
-from the ECO variant in f17e, with their inputs checked by content. A whole `make signoff` from a clean checkout of
-`f030927` was not run in this pass; on this machine it takes about 4 h 30 min to the ECO variant at 12 threads, 12
-minutes for the last repairs and 50 minutes for the sign-off run.
+from the ECO variant in f17e, with their inputs checked by content.
+
+Run f18 (runs/f18_clean_rebuild.rst) started the whole `make signoff NUM_CORES=12` from a clean checkout of the
+release commit `969fa81` with an empty build/ on a new machine. Its base variant (3 h 26 min) and the ECO round's repair gave f16's
+figures at every point compared (global route 454 slew and 843 hold buffers; detailed route 0 violations; setup +16.0
+ps at the final report; the ECO round's 424 changed nets and 70,416 cells). The session ended in the ECO round's
+route, so this rebuild reached neither the last repairs nor the sign-off run, and the figures below stay f17e's.
+The same pass ran two trials toward the open items from its placed database (Open, below).
 
 ## Targets and measured figures
 
@@ -101,27 +107,42 @@ Closed:
   with `signoff run --release` passing at commit `d3124b8` (29 passed, nothing open).
 
 Open:
-- A whole `make signoff` from a clean checkout with an empty build/ was not run for release 1.0: the base variant and
-  the ECO round come from f16's rebuild from an empty build/ (commit `f50ab48`, the same flow inputs), and the last
-  repairs and the sign-off run were made anew in f17e.
+- A whole `make signoff` from a clean checkout with an empty build/ has not yet ended: f18 started one at the release
+  commit and reproduced the base variant and the ECO round's repair (f16's figures at every point compared); it
+  was stopped in the ECO round's route, before the last repairs and the sign-off run. The base variant and the ECO round of release 1.0 come from f16's rebuild from an empty build/
+  (commit `f50ab48`, the same flow inputs), and the last repairs and the sign-off run were made anew in f17e. On this
+  machine the whole run takes longer than a working session (f18: 3 h 26 min for the base variant, over 2 h 10 min for the ECO round, then about 13 minutes for the
+  last repairs and 50 for the sign-off run), so it has to be resumed on the kept
+  build/; `make source-dates` (below) lets a fresh checkout keep a build of the same sources.
 - The hand-off views' arcs check: `make views NUM_CORES=2` on f17e's database fails arcs_slow, arcs_typical and
   arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from the block's own
   timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and FF), the same
-  figures as f15's views, in which 30 of the 32 `axi_rdata` outputs and `sensor_trip` were over 2 ps (the check
-  prints only the worst output, so f17e's count was not read). Their port buffers sit 71
-  to 148 um from their pins (f15's routed base, the same placement), so up to 75 ps of the path is port wire, which
-  a Liberty arc into a lumped load does not model. Placing these output buffers at their pins is the fix; not done.
-  doc/integration.rst asks the chip to time these outputs with 20 ps of margin or from the netlist and SPEF.
-- Hold buffers: 4,953 at the clock tree and 843 at global route in f15; f14 counted 3,758 of 6,583 on scan shift
-  paths, nearly all between registers on different clock leaf nets (runs/f14_eco_signoff.rst). Chains stitched
-  again in leaf order after the tree should remove most of them; not done.
+  figures as f15's views, in which 30 of the 32 `axi_rdata` outputs and `sensor_trip` were over 2 ps. The cause, read
+  in OpenSTA's `write_timing_model`: an output's arc is the port's own arrival plus the driver's table delay for the
+  added load, so the resistance of a wire between the driver and the pin is missing from it; these ports' buffers sit
+  71 to 148 um from their pins. f18's trial (`make port-buffer-trial`, OUTPUT_BUFFERS_AT_PINS, off in the signed-off
+  flow) moved 103 output buffers to their pins at the clock tree stage: at global route, on placement parasitics,
+  the slow view's check passed at +1.05 ps at most, against 48 outputs over 2 ps (up to +27.87 ps) in the base
+  variant, for 53 more repair buffers, 23 more hold buffers and setup +46.7 ps against +45.9 ps. A whole pass with
+  the setting on, and the views of its routed database at three corners, remain to be run. doc/integration.rst asks
+  the chip to time these outputs with 20 ps of margin or from the netlist and SPEF.
+- Hold buffers: 4,953 at the clock tree and 843 at global route (f15 and f18); 2,995 of those at the clock tree
+  feed only scan inputs. f18's trial of chains stitched again in clock leaf order (`make scan-order-trial`,
+  SCAN_LEAF_ORDER, off) did not remove them: 5,083 at the clock tree and 5,468 against 5,796 at global route. Read
+  on two paths, a scan hop between flops of one leaf has 14.3 ps of hold slack at FF without a buffer (clock-to-QN
+  27.4 ps against 5.1 ps of hold and 8 ps of uncertainty), under the repair's 15 ps margin, so the margin rather than
+  the skew between leaves puts most of them there. A smaller margin for the shift paths alone is not tried.
 - The last repairs' held route checks the changed nets' new wires against the held ones with the router's own
   rules only: in f17d sign-off found a corner-to-corner M3 spacing between a new and a held wire that the router
   had not reported. flow/eco_final_avoid.txt now keeps that spot free; other such pairs outside sign-off's sampled
   DRC windows (320 of 1,596) would not be seen. signoff's routing check, which reads the whole database, found none
   in f17e.
-- The flow's own date tracking of the RTL (ORFS rebuilds synthesis when an RTL file is newer than its netlist) is
-  left as it is, so a fresh checkout resynthesizes.
+- ORFS's date tracking: `make source-dates` (run by `make synth` and `make floorplan`) now dates back the repository
+  files that ORFS tracks by date when their content equals that of the build's start, so a fresh checkout need not
+  resynthesize. Tried at commit `0bd2c51`: `make source-dates` in a scratch clone (stamp written; files dated back;
+  an edited RTL file left to ORFS's dates), and `make floorplan NUM_CORES=1` from an empty build/, then again from a
+  second clone of the same commit on that build/ with every source newer than its results: "sources as in ...: dated
+  back for ORFS" and ORFS's "Nothing to be done for 'floorplan'". Not yet used on a whole build.
 
 ## Use
 
@@ -139,9 +160,11 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened; the first route also keeps off a box of an avoid list, and a malformed list stops the script |
 | `make signoff` | the flow to GDS, the ECO round, the last repairs, the whole `signoff run` on the eco_final variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
+| `make port-buffer-trial`, `make scan-order-trial` | trials of settings the signed-off flow does not use, from the base variant's placed database into a variant of their own through global route: output port buffers moved to their pins (then the slow view and the views' check on both global-routed databases), and scan chains stitched again in clock leaf order (then the hold buffer report of both) |
+| `make source-dates` | writes the content hash of the files ORFS tracks by date when build/flow/results is empty, and dates those files back when a later checkout has the same content; run by `make synth` and `make floorplan` |
 | `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
 | `make secded-mutant-check` | the SEC-DED decoder in its use against the surviving mutant (must match) and an observable one (must differ); in CI |
-| `make views` | the hand-off views in build/views: GDS, LEF, netlist, SPEF, the SDC of each mode, one Liberty a corner (each corner in its own session, from an SDC without driving cells and port loads) and the sensor's LEF, Liberty and model; a check step reads each back |
+| `make views` | the hand-off views in build/views (`VIEWS_DIR`, `VIEWS_STEPS` and `VIEWS_ODB` for a trial elsewhere): GDS, LEF, netlist, SPEF, the SDC of each mode, one Liberty a corner (each corner in its own session, from an SDC without driving cells and port loads) and the sensor's LEF, Liberty and model; a check step reads each back |
 | `make clock-report STAGE=...`, `make stage-report STAGE=...` | insertion delay of each clock tree and skew at the port registers; slack, area and cells of a stage |
 | `make check-floorplan` | the floorplan, keep-out, band and scan targets on a placed or routed database (`PLACED_ODB=`) |
 | `make check-floorplan-bad`, `make check-vdda-drop-bad`, `make scan-shift-bad`, `make four-state-bad`, `make bench-window-bad` | each own check on its bad cases, which must fail; the last runs the bench's sensor reset window on two patched copies of the RTL (in CI) |
@@ -151,6 +174,8 @@ and the installed `signoff` command, which is the project's sign-off.
 f15 on another machine at 12 threads: synthesis 1 min, floorplan 1, placement 12, clock tree 5, global route 16,
 detailed route 41, fill, report and GDS 4, then the ECO round about 60 minutes (its full route about 50). On this
 machine f16's detailed route took 1 h 19 min and the ECO round about 1 h 50 min; f17e's last repairs took 12
-minutes (their held route 3) and the sign-off run about 50 minutes.
+minutes (their held route 3) and the sign-off run about 50 minutes. In f18, on a new machine, the base variant took
+3 h 26 min from an empty build/ (synthesis 2 min, global placement 21, clock tree 13, global route 34, detailed
+route 1 h 58 min with two trials beside it); the ECO round's route had not ended after 1 h 50 min.
 
 build/ holds everything generated; nothing in it is committed.
