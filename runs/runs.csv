@@ -30,3 +30,6 @@ f17r,6_final,15.1,0.0,0.3,,0,9244.1,53.1,signoff run --release at d3124b8 on f17
 f18-base,6_final,16.0,0.0,,0,0,,,make signoff NUM_CORES=12 from a clean checkout of release commit 969fa81 with an empty build on a new machine: the base variant (21:39 to 01:05 UTC; detailed route 1 h 58 min; 0 violations) gave f16's figures at every point compared (global route 454 slew and 842 + 1 hold buffers; setup +16.0 ps at the final report)
 t18-port,5_1_grt,46.7,0.0,15.0,0,,,,make port-buffer-trial NUM_CORES=3 with 1a69414 on f18's placed database: 103 output port buffers moved to their pins (3504.8 um); at global route 507 slew buffers and 865 + 1 hold buffers; views arcs_slow on placement parasitics +1.05 ps at most (pass) against 48 outputs over 2 ps (up to +27.87 ps) in the base variant; not in the signed-off flow
 t18-scan,5_1_grt,41.9,0.0,15.0,0,,,,make scan-order-trial NUM_CORES=2 with 1a69414 on f18's placed database: chains in clock leaf order (neighbours on different leaves 5837 to 802); hold buffers 5083 at the clock tree (base 4953) and 5468 at global route (base 5796); one-leaf scan hops at 14.3 ps of hold slack against the 15 ps repair margin; not in the signed-off flow
+f19,6_final,15.1,0.0,0.3,,0,9244.1,53.1,"make signoff NUM_CORES=12 at release commit 969fa81, f18's clone and build carried on after its session ended (ECO round from its start, last repairs, sign-off run): SIGNOFF PASS (29 passed; record 18 of 18), pending empty, own checks and bad cases passed; every figure equal to f17e's"
+f19r,6_final,15.1,0.0,0.3,,0,9244.1,53.1,signoff run --release at 969fa81 on f19's database: SIGNOFF PASS (29 passed; record 18 of 18); release 1.0 on a database rebuilt from its own commit
+t19-pins,5_1_grt,46.7,0.0,15.0,0,,,,"make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT_PINS=1 at ac8450d from f18's placed base variant (make source-dates dated the sources back; floorplan and place kept): 103 port buffers at their pins; global route as t18-port at 12 threads; views on the global-routed database pass arcs_slow, arcs_typical and arcs_fast (+1.05, +0.69, +0.51 ps at most); detailed route begun, not finished in the session"
