@@ -11,72 +11,72 @@ two notice SRAMs and the thermal and voltage sensor as a black box.
 
 Run f17's signed-off database, the last repairs' variant (`scripts/layout_picture.py` on its final database): the
 table SRAM columns west and east, the notice SRAMs, the sensor with its keep-out, the outline of the M7 band kept for
-the chip's buses, and the standard cells as density in 4 um squares. Routing is not drawn.
+the chip's buses, and the standard cells as density in 4 um squares. Routing is not drawn. The same script on run
+f19's database (the clean-checkout rebuild) gives this picture byte for byte.
 
 ## Status
 
-The block is signed off. `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (run f17e,
-runs/f17_marker_box_route.rst) on the last repairs' variant ended `SIGNOFF PASS evpn_engine: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record` with signoff/pending empty, and every own check and
-its bad cases passed in the same target. It ran at commit `f030927`, whose flow inputs equal those of every later
-commit as long as the two trial settings added after the release (OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER) are off,
-as they are by default. This is release 1.0: `signoff run signoff/evpn_engine.toml --release` on the same database at commit `d3124b8` (the recorded figures committed, flow inputs equal to `f030927`'s) ended `SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the release bars applied and its figures within the record (record: 18 of 18 items passed). Still open and listed below: the views' arcs check of 31 outputs, the hold buffers on scan shift paths, and a whole `make signoff` from a clean checkout, which f18 started and did not finish.
+The block is signed off, and release 1.0 (commit `969fa81`) is rebuilt and signed off from a clean checkout. Run f19
+(runs/f19_clean_signoff.rst): `make signoff NUM_CORES=12` in a clone of `969fa81` with build/ linked to an empty
+folder, begun in f18 and carried on in the same clone and build folder after the session that started it ended,
+ended `SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with
+signoff/pending empty, the record check passing (18 of 18 recorded figures), and every own check and its bad cases
+passing in the same target. Every figure compared is equal to those of f17e, the recorded run
+(`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at commit `f030927`, runs/f17_marker_box_route.rst, which made
+runs/signoff.csv), and the layout picture of f19's database is byte for byte f17e's. Release 1.0 was named on
+f17e's database: `signoff run signoff/evpn_engine.toml --release` at commit `d3124b8` ended `SIGNOFF PASS
+evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars applied.
+The same `--release` run on f19's database at `969fa81` ended the same way (record 18 of 18), so the release
+stands on a database rebuilt from its own commit.
+The flow inputs of every later commit equal the release commit's as long as the two trial settings
+(OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER) are off, as they are by default. Still open and listed below: the views'
+arcs check of 31 outputs and the hold buffers on scan shift paths.
 
-The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) now complete: on the ECO
-round's routed database they swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's
-one marker net (`_07354_`, at the sensor halo) again inside its pins' bounding box and off the sensor keep-out on
-M1 to M4, and route these 5 nets among 60,633 held nets with no router marker (12 minutes in all). Sign-off found
-one more marker of the first such database (f17d): a corner-to-corner M3 spacing of a new wire beside a held one,
-a rule the router does not check against held wires; the route of f17e keeps that wire off that spot by an entry of
-flow/eco_final_avoid.txt. f17's record (runs/f17_marker_box_route.rst) lists the six attempts on the halo marker and
-the runs of this pass. The base variant and the ECO round come from f16's build,
-made with `make eco NUM_CORES=12` from an empty build/ at commit `f50ab48`, whose flow inputs up to the ECO round
-equal those of `f030927` (f16 reproduced f15's figures at every point compared); the last repairs were built anew
-from the ECO variant in f17e, with their inputs checked by content.
-
-Run f18 (runs/f18_clean_rebuild.rst) started the whole `make signoff NUM_CORES=12` from a clean checkout of the
-release commit `969fa81` with an empty build/ on a new machine. Its base variant (3 h 26 min) and the ECO round's repair gave f16's
-figures at every point compared (global route 454 slew and 843 hold buffers; detailed route 0 violations; setup +16.0
-ps at the final report; the ECO round's 424 changed nets and 70,416 cells). The session ended in the ECO round's
-route, so this rebuild reached neither the last repairs nor the sign-off run, and the figures below stay f17e's.
-The same pass ran two trials toward the open items from its placed database (Open, below).
+The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) on the ECO round's routed
+database swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's one marker net
+(`_07354_`, at the sensor halo) again inside its pins' bounding box and off the sensor keep-out on M1 to M4, and
+route these 5 nets among 60,633 held nets with no router marker (12 minutes in all). The route keeps off one spot
+listed in flow/eco_final_avoid.txt, where sign-off found, in f17d, a corner-to-corner M3 spacing of a new wire beside
+a held one, a rule the router does not check against held wires. f17's record lists the six attempts on the halo
+marker.
 
 ## Targets and measured figures
 
-The figures come from run f17's recorded sign-off run (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at
-commit `f030927`, runs/f17_marker_box_route.rst, runs/signoff.csv) on the last repairs' variant (eco_final), and the
-own checks from the same database. Paths through the SRAMs rest on their typical-only timing views with a 10%
-derate, so those figures are estimates; so are power and drop, since the SRAMs' and the sensor's power is only what
-their views state.
+The figures come from run f19, the clean-checkout `make signoff NUM_CORES=12` of release 1.0 at commit `969fa81`
+(runs/f19_clean_signoff.rst), on the last repairs' variant (eco_final), and the own checks from the same database;
+each is equal to that of run f17's recorded sign-off run (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` at
+commit `f030927`, runs/f17_marker_box_route.rst, runs/signoff.csv). Paths through the SRAMs rest on their
+typical-only timing views with a 10% derate, so those figures are estimates; so are power and drop, since the SRAMs'
+and the sensor's power is only what their views state.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f17 |
-| ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f17 |
-| lookup latency | at most 8 cycles | 8 in every run | signoff bench, f17 |
-| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL) | signoff size, f17 |
-| cells after routing |  | 60,010 without fillers and taps | signoff placement, f17 |
-| setup at SS, func, routed | WNS not negative | +15.1 ps (u_update_engine.decided_way[0] to mac_eng_write_data[363]); TT +165.2 ps, FF +231.5 ps | signoff slack, f17 |
-| hold, func and shift, routed | WNS not negative | +0.3 ps at FF (found_bucket[19] to a scan input), +10.9 ps at TT, +25.7 ps at SS | signoff slack, f17 |
-| slew | at most 320 ps | 0 pins over; worst 301.0 ps at _51529_/A (SS) | signoff electrical, f17 |
-| capacitance | Liberty limits | 0 pins over; worst 9.5 fF of 23.0 at _79265_/Y | signoff electrical, f17 |
-| clock slew | at most 60 ps | 37.0 ps at TT | signoff clocks, f17 |
-| utilization | 53% | 53.1% of the core (target 53 +- 5) | scripts/check_floorplan.tcl, f17 |
-| aspect ratio | 1.0 to 1.3 | width/height 1.115 (418.0 x 375.0 um) | scripts/check_floorplan.tcl, f17 |
-| SLVT share | at most 25% | 9.1% of 60010 cells (at most 25%) | scripts/check_floorplan.tcl, f17 |
-| sensor centre from die centre | at most 25 um | 20.0 um from the die centre (at most 25) | scripts/check_floorplan.tcl, f17 |
-| SRAM clearance to sensor | at least 15 um | nearest SRAM 46.0 um from the sensor (at least 15) | scripts/check_floorplan.tcl, f17 |
-| no M1 to M4 wire over sensor and halo but to its pins | none | 0 supply and 0 signal shapes on M1 to M4 over the keep-out outside the pin corridor, 60638 routed signal nets | scripts/check_floorplan.tcl, f17 |
-| M7 middle third free | no shape | M7 x 139.3 to 278.7 um: 0 pieces unblocked, 0 grid and 0 signal shapes inside | scripts/check_floorplan.tcl, f17 |
-| scan chains | 16, balanced | 11093 flops, lengths 767 767 768 767 768 767 768 767 767 768 767 768 767 768 322 27; all 16 shifted and unloaded by `make scan-shift` | scripts/check_floorplan.tcl, scan shift simulation, f17 |
-| detailed route | no violation | 0 violations, 0 opens of 60,666 signal nets, 0 shorts | signoff routing, f17 |
-| DRC | no class beyond a stock block's | no marker outside the classes stock blocks break too, in the 320 of 1,596 windows sampled (pass) | signoff drc, f17 |
-| LVS | clean | pass (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck) | signoff lvs, f17 |
-| power |  | 92.9 mW at SS on the workload run (estimate) | signoff power, f17 |
-| static drop, VDD and VSS | 3% | 2.22% and 2.46% | signoff ir, f17 |
-| static drop, VDDA | 2% | 1.141% of 0.63 V, 7.19 mV at u_sensor_if.u_sensor (182.96, 191.844) (at most 2%, 12.6 mV) | scripts/check_vdda_drop.py on signoff ir, f17 |
-| line and branch coverage | 90% | lines 100.0% (1,046 of 1,046), branches 99.7% (397 of 398) | signoff coverage, f17 |
-| mutants | at least 85% drawn, 70% control | 96.7% drawn (29 of 30), 100% control (20 of 20); the survivor is shown unobservable by `make secded-mutant-check` | signoff mutants, f17 |
+| MAC lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f19 (f17e equal) |
+| ARP lookups per 8 cycles | at least 7 | 7.0 | signoff bench, run test=workload, f19 (f17e equal) |
+| lookup latency | at most 8 cycles | 8 in every run | signoff bench, f19 (f17e equal) |
+| cells (first synthesis) | about 50,000, MAC_WAYS 3 to 5 | 50,656 at 5 ways (frozen RTL) | signoff size, f19 (f17e equal) |
+| cells after routing |  | 60,010 without fillers and taps | signoff placement, f19 (f17e equal) |
+| setup at SS, func, routed | WNS not negative | +15.1 ps (u_update_engine.decided_way[0] to mac_eng_write_data[363]); TT +165.2 ps, FF +231.5 ps | signoff slack, f19 (f17e equal) |
+| hold, func and shift, routed | WNS not negative | +0.3 ps at FF (found_bucket[19] to a scan input), +10.9 ps at TT, +25.7 ps at SS | signoff slack, f19 (f17e equal) |
+| slew | at most 320 ps | 0 pins over; worst 301.0 ps at _51529_/A (SS) | signoff electrical, f19 (f17e equal) |
+| capacitance | Liberty limits | 0 pins over; worst 9.5 fF of 23.0 at _79265_/Y | signoff electrical, f19 (f17e equal) |
+| clock slew | at most 60 ps | 37.0 ps at TT | signoff clocks, f19 (f17e equal) |
+| utilization | 53% | 53.1% of the core (target 53 +- 5) | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| aspect ratio | 1.0 to 1.3 | width/height 1.115 (418.0 x 375.0 um) | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| SLVT share | at most 25% | 9.1% of 60010 cells (at most 25%) | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| sensor centre from die centre | at most 25 um | 20.0 um from the die centre (at most 25) | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| SRAM clearance to sensor | at least 15 um | nearest SRAM 46.0 um from the sensor (at least 15) | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| no M1 to M4 wire over sensor and halo but to its pins | none | 0 supply and 0 signal shapes on M1 to M4 over the keep-out outside the pin corridor, 60638 routed signal nets | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| M7 middle third free | no shape | M7 x 139.3 to 278.7 um: 0 pieces unblocked, 0 grid and 0 signal shapes inside | scripts/check_floorplan.tcl, f19 (f17e equal) |
+| scan chains | 16, balanced | 11093 flops, lengths 767 767 768 767 768 767 768 767 767 768 767 768 767 768 322 27; all 16 shifted and unloaded by `make scan-shift` | scripts/check_floorplan.tcl, scan shift simulation, f19 (f17e equal) |
+| detailed route | no violation | 0 violations, 0 opens of 60,666 signal nets, 0 shorts | signoff routing, f19 (f17e equal) |
+| DRC | no class beyond a stock block's | no marker outside the classes stock blocks break too, in the 320 of 1,596 windows sampled (pass) | signoff drc, f19 (f17e equal) |
+| LVS | clean | pass (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck) | signoff lvs, f19 (f17e equal) |
+| power |  | 92.9 mW at SS on the workload run (estimate) | signoff power, f19 (f17e equal) |
+| static drop, VDD and VSS | 3% | 2.22% and 2.46% | signoff ir, f19 (f17e equal) |
+| static drop, VDDA | 2% | 1.141% of 0.63 V, 7.19 mV at u_sensor_if.u_sensor (182.96, 191.844) (at most 2%, 12.6 mV) | scripts/check_vdda_drop.py on signoff ir, f19 (f17e equal) |
+| line and branch coverage | 90% | lines 100.0% (1,046 of 1,046), branches 99.7% (397 of 398) | signoff coverage, f19 (f17e equal) |
+| mutants | at least 85% drawn, 70% control | 96.7% drawn (29 of 30), 100% control (20 of 20); the survivor is shown unobservable by `make secded-mutant-check` | signoff mutants, f19 (f17e equal) |
 
 ## Closed and open
 
@@ -105,15 +105,11 @@ Closed:
   the kept wires.
 - Sign-off: `SIGNOFF PASS` in f17e with signoff/pending empty, and every own check with its bad cases; release 1.0
   with `signoff run --release` passing at commit `d3124b8` (29 passed, nothing open).
+- The whole `make signoff` from a clean checkout of the release commit with an empty build/ (f18 and f19, in two
+  sittings on the same clone and build folder): `SIGNOFF PASS` with signoff/pending empty, the own checks and their
+  bad cases passing, and every figure equal to f17e's (runs/f19_clean_signoff.rst).
 
 Open:
-- A whole `make signoff` from a clean checkout with an empty build/ has not yet ended: f18 started one at the release
-  commit and reproduced the base variant and the ECO round's repair (f16's figures at every point compared); it
-  was stopped in the ECO round's route, before the last repairs and the sign-off run. The base variant and the ECO round of release 1.0 come from f16's rebuild from an empty build/
-  (commit `f50ab48`, the same flow inputs), and the last repairs and the sign-off run were made anew in f17e. On this
-  machine the whole run takes longer than a working session (f18: 3 h 26 min for the base variant, over 2 h 10 min for the ECO round, then about 13 minutes for the
-  last repairs and 50 for the sign-off run), so it has to be resumed on the kept
-  build/; `make source-dates` (below) lets a fresh checkout keep a build of the same sources.
 - The hand-off views' arcs check: `make views NUM_CORES=2` on f17e's database fails arcs_slow, arcs_typical and
   arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from the block's own
   timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and FF), the same
@@ -123,8 +119,11 @@ Open:
   71 to 148 um from their pins. f18's trial (`make port-buffer-trial`, OUTPUT_BUFFERS_AT_PINS, off in the signed-off
   flow) moved 103 output buffers to their pins at the clock tree stage: at global route, on placement parasitics,
   the slow view's check passed at +1.05 ps at most, against 48 outputs over 2 ps (up to +27.87 ps) in the base
-  variant, for 53 more repair buffers, 23 more hold buffers and setup +46.7 ps against +45.9 ps. A whole pass with
-  the setting on, and the views of its routed database at three corners, remain to be run. doc/integration.rst asks
+  variant, for 53 more repair buffers, 23 more hold buffers and setup +46.7 ps against +45.9 ps. In f19 a whole pass
+  with the setting on (`make signoff OUTPUT_BUFFERS_AT_PINS=1`, from f18's placed database) gave the same global
+  route, and its views there passed all three arcs checks (at most +1.05, +0.69 and +0.51 ps at SS, TT and FF); it
+  was stopped in its detailed route by the end of the session, so the routed views with the setting remain to be
+  made and signed off. doc/integration.rst asks
   the chip to time these outputs with 20 ps of margin or from the netlist and SPEF.
 - Hold buffers: 4,953 at the clock tree and 843 at global route (f15 and f18); 2,995 of those at the clock tree
   feed only scan inputs. f18's trial of chains stitched again in clock leaf order (`make scan-order-trial`,
@@ -137,12 +136,12 @@ Open:
   had not reported. flow/eco_final_avoid.txt now keeps that spot free; other such pairs outside sign-off's sampled
   DRC windows (320 of 1,596) would not be seen. signoff's routing check, which reads the whole database, found none
   in f17e.
-- ORFS's date tracking: `make source-dates` (run by `make synth` and `make floorplan`) now dates back the repository
+- ORFS's date tracking: `make source-dates` (run by `make synth` and `make floorplan`) dates back the repository
   files that ORFS tracks by date when their content equals that of the build's start, so a fresh checkout need not
-  resynthesize. Tried at commit `0bd2c51`: `make source-dates` in a scratch clone (stamp written; files dated back;
-  an edited RTL file left to ORFS's dates), and `make floorplan NUM_CORES=1` from an empty build/, then again from a
-  second clone of the same commit on that build/ with every source newer than its results: "sources as in ...: dated
-  back for ORFS" and ORFS's "Nothing to be done for 'floorplan'". Not yet used on a whole build.
+  resynthesize. Tried at commit `0bd2c51` on scratch clones, and in f19 at commit `ac8450d` on a build folder given
+  f18's base variant through placement and its stamp: "sources as in ...: dated back for ORFS", then ORFS's "Nothing
+  to be done" for floorplan and place, and the clock tree stage run. A whole `make signoff` resumed that way on a
+  fresh checkout has not yet ended.
 
 ## Use
 
@@ -171,11 +170,10 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make model` | the Murphi models of the table update protocol |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations |
 
-f15 on another machine at 12 threads: synthesis 1 min, floorplan 1, placement 12, clock tree 5, global route 16,
-detailed route 41, fill, report and GDS 4, then the ECO round about 60 minutes (its full route about 50). On this
-machine f16's detailed route took 1 h 19 min and the ECO round about 1 h 50 min; f17e's last repairs took 12
-minutes (their held route 3) and the sign-off run about 50 minutes. In f18, on a new machine, the base variant took
-3 h 26 min from an empty build/ (synthesis 2 min, global placement 21, clock tree 13, global route 34, detailed
-route 1 h 58 min with two trials beside it); the ECO round's route had not ended after 1 h 50 min.
+Times at 12 threads on this machine, from an empty build/ (f18 and f19, nothing else running but where said):
+synthesis 2 min, global placement 21, clock tree 13, global route 34, detailed route 1 h 58 min (two trials beside
+it; f16's took 1 h 19 min alone), the base variant 3 h 26 min in all; the ECO round 2 h 23 min (its full route 2 h
+2 min, peak 35.6 GB); the last repairs 12 minutes (their held route 3); the sign-off run 44 minutes with the own
+checks beside it. The whole `make signoff` takes about 6 h 45 min.
 
 build/ holds everything generated; nothing in it is committed.
