@@ -581,4 +581,6 @@ arcs of the ``axi_rdata`` outputs and ``sensor_trip`` (Hand-off views, above): t
 view's clock-to-output, or from the block's netlist and SPEF. The cause is the wire between each of these ports'
 buffers and its pin (71 to 148 um), which ``write_timing_model`` leaves out of the arc. A trial with those buffers
 moved to their pins (runs/f18_clean_rebuild.rst) brought the slow view within 1.05 ps of the block's own timing at
-global route, on placement parasitics; it is not in a signed-off pass, and the views shipped are release 1.0's.
+global route, on placement parasitics, and in f19 the typical and fast views within 0.69 and 0.51 ps
+(runs/f19_clean_signoff.rst); it is not in a signed-off pass, and the views shipped are release 1.0's. Release 1.0
+itself was rebuilt from its commit with an empty build/ in f19 and signed off with the same figures.
