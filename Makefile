@@ -259,6 +259,34 @@ scan-order-trial:
 	done
 	grep -h "FLW-09\(18\|19\)" $(WORK_HOME)/logs/asap7/evpn_engine/$(SCAN_TRIAL_VARIANT)/4_1_cts.log
 
+# Trial of a hold margin of its own on the scan shift paths (SHIFT_HOLD_MARGIN, flow/shift_hold_margin.tcl through
+# flow/trial_shift_hold_cts.tcl and flow/trial_shift_hold_grt.tcl), which the signed-off flow does not set: the clock
+# tree and global route in a variant of their own from the base variant's placed database, then the hold buffer
+# report of both variants at the clock tree and at global route. 10 ps is the ECO round's own hold margin
+# (ECO_HOLD_MARGIN), so that a round would not add back what the trial leaves out, and below the +14.3 ps that f18
+# read on a hop within one clock leaf.
+SHIFT_TRIAL_VARIANT ?= shift_trial
+SHIFT_TRIAL_MARGIN ?= 10
+SHIFT_TRIAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)
+ORFS_SHIFT_TRIAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(SHIFT_TRIAL_VARIANT),$(ORFS)) \
+	SHIFT_HOLD_MARGIN=$(SHIFT_TRIAL_MARGIN)
+.PHONY: shift-hold-trial
+shift-hold-trial:
+	@test -e $(RESULTS)/3_place.odb || { echo "shift-hold-trial: no placed database in $(RESULTS)"; exit 1; }
+	rm -rf $(SHIFT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT) \
+	  $(WORK_HOME)/logs/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)
+	mkdir -p $(SHIFT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/clock_period.txt $(RESULTS)/mem.json $(SHIFT_TRIAL_RESULTS)/
+	cp $(REPORTS)/scan_chains.txt $(WORK_HOME)/reports/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)/
+	$(ORFS_SHIFT_TRIAL) do-cts
+	$(ORFS_SHIFT_TRIAL) do-grt
+	for stage in 4_cts 5_1_grt; do \
+	  $(MAKE) --no-print-directory hold-buffer-report FLOW_VARIANT=$(SHIFT_TRIAL_VARIANT) STAGE=$$stage || exit 1; \
+	  $(MAKE) --no-print-directory hold-buffer-report STAGE=$$stage || exit 1; \
+	done
+	grep -h "shift hold margin" $(WORK_HOME)/logs/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)/4_1_cts.log \
+	  $(WORK_HOME)/logs/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)/5_1_grt.log
+
 # ECO round on the routed database: repair against the extracted parasitics of the base variant (the flow's own
 # 6_final.spef, from the same extraction rules as sign-off's), an incremental route, then the flow's own final report
 # and GDS steps in the ECO variant. The round is redone when the content of its inputs changes.

@@ -77,13 +77,18 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 # Timing repair waits until the SDC has been read again against the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# Trials only (make port-buffer-trial, make scan-order-trial): the signed-off flow sets neither, so its hooks and
-# their content stamps stay those of release 1.0.
+# Trials only (make port-buffer-trial, make scan-order-trial, make shift-hold-trial): the signed-off flow sets none of
+# OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER and SHIFT_HOLD_MARGIN, so its hooks and their content stamps stay those of
+# release 1.0.
 ifeq ($(OUTPUT_BUFFERS_AT_PINS),1)
 export PRE_CTS_TCL = $(FLOW_DIR)/trial_pre_cts.tcl
 endif
 ifeq ($(SCAN_LEAF_ORDER),1)
 export POST_CTS_TCL = $(FLOW_DIR)/trial_post_cts.tcl
+endif
+ifneq ($(SHIFT_HOLD_MARGIN),)
+export SHIFT_HOLD_MARGIN
+export POST_CTS_TCL = $(FLOW_DIR)/trial_shift_hold_cts.tcl
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM clock buffers form the macro tree. Clustered over up to 333 um, a leaf buffer landed on the SRAM columns,
@@ -95,6 +100,9 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # Repair after global routing runs in the hook, which first lifts cells off the SRAM columns.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+ifneq ($(SHIFT_HOLD_MARGIN),)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trial_shift_hold_grt.tcl
+endif
 
 # Routing layers
 # M8 and M9 carry power only, and the middle third of M7 is kept for chip buses.
