@@ -28,8 +28,8 @@ f17e's database: `signoff run signoff/evpn_engine.toml --release` at commit `d31
 evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars applied.
 The same `--release` run on f19's database at `969fa81` ended the same way (record 18 of 18), so the release
 stands on a database rebuilt from its own commit.
-The flow inputs of every later commit equal the release commit's as long as the two trial settings
-(OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER) are off, as they are by default. Still open and listed below: the views'
+The flow inputs of every later commit equal the release commit's as long as the three trial settings
+(OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER, SHIFT_HOLD_MARGIN) are off, as they are by default. Still open and listed below: the views'
 arcs check of 31 outputs and the hold buffers on scan shift paths.
 
 The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) on the ECO round's routed
@@ -130,7 +130,12 @@ Open:
   SCAN_LEAF_ORDER, off) did not remove them: 5,083 at the clock tree and 5,468 against 5,796 at global route. Read
   on two paths, a scan hop between flops of one leaf has 14.3 ps of hold slack at FF without a buffer (clock-to-QN
   27.4 ps against 5.1 ps of hold and 8 ps of uncertainty), under the repair's 15 ps margin, so the margin rather than
-  the skew between leaves puts most of them there. A smaller margin for the shift paths alone is not tried.
+  the skew between leaves puts most of them there. f20's trial of a margin of its own on the shift paths (`make
+  shift-hold-trial`, SHIFT_HOLD_MARGIN, off: each hold repair first with the scan inputs' checks disabled at 15 ps,
+  then hold alone at 10 ps, the ECO round's margin) had 3,092 hold buffers at the clock tree and 3,858 at global
+  route against 4,953 and 5,796, none on a hop within one clock leaf, for setup +43.1 ps against +45.9 ps and hold
+  +10.0 ps at global route (runs/f20_port_buffers_at_pins.rst). How much of the 10 ps the shift paths keep through
+  detailed route is not known until a routed pass, which has not been run.
 - The last repairs' held route checks the changed nets' new wires against the held ones with the router's own
   rules only: in f17d sign-off found a corner-to-corner M3 spacing between a new and a held wire that the router
   had not reported. flow/eco_final_avoid.txt now keeps that spot free; other such pairs outside sign-off's sampled
@@ -159,7 +164,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened; the first route also keeps off a box of an avoid list, and a malformed list stops the script |
 | `make signoff` | the flow to GDS, the ECO round, the last repairs, the whole `signoff run` on the eco_final variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
-| `make port-buffer-trial`, `make scan-order-trial` | trials of settings the signed-off flow does not use, from the base variant's placed database into a variant of their own through global route: output port buffers moved to their pins (then the slow view and the views' check on both global-routed databases), and scan chains stitched again in clock leaf order (then the hold buffer report of both) |
+| `make port-buffer-trial`, `make scan-order-trial`, `make shift-hold-trial` | trials of settings the signed-off flow does not use, from the base variant's placed database into a variant of their own through global route: output port buffers moved to their pins (then the slow view and the views' check on both global-routed databases), scan chains stitched again in clock leaf order, and a hold margin of its own on the scan shift paths (SHIFT_TRIAL_MARGIN, 10 ps) (each then the hold buffer report of both) |
 | `make source-dates` | writes the content hash of the files ORFS tracks by date when build/flow/results is empty, and dates those files back when a later checkout has the same content; run by `make synth` and `make floorplan` |
 | `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
 | `make secded-mutant-check` | the SEC-DED decoder in its use against the surviving mutant (must match) and an observable one (must differ); in CI |
