@@ -582,5 +582,9 @@ view's clock-to-output, or from the block's netlist and SPEF. The cause is the w
 buffers and its pin (71 to 148 um), which ``write_timing_model`` leaves out of the arc. A trial with those buffers
 moved to their pins (runs/f18_clean_rebuild.rst) brought the slow view within 1.05 ps of the block's own timing at
 global route, on placement parasitics, and in f19 the typical and fast views within 0.69 and 0.51 ps
-(runs/f19_clean_signoff.rst); it is not in a signed-off pass, and the views shipped are release 1.0's. Release 1.0
-itself was rebuilt from its commit with an empty build/ in f19 and signed off with the same figures.
+(runs/f19_clean_signoff.rst). Run f20 carried that setting through detailed route, the ECO round and sign-off
+(``SIGNOFF PASS``, 29 passed, setup +25.7 ps at SS, hold +4.9 ps at FF), and its views passed every check, the arcs
+within +0.02 ps of the block's own timing at SS, TT and FF (runs/f20_port_buffers_at_pins.rst). That database is not
+a release: the views shipped are release 1.0's, with the margin above, until a release built with the setting as
+the flow's default replaces them. Release 1.0 itself was rebuilt from its commit with an empty build/ in f19 and
+signed off with the same figures.

@@ -28,9 +28,12 @@ f17e's database: `signoff run signoff/evpn_engine.toml --release` at commit `d31
 evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars applied.
 The same `--release` run on f19's database at `969fa81` ended the same way (record 18 of 18), so the release
 stands on a database rebuilt from its own commit.
-The flow inputs of every later commit equal the release commit's as long as the three trial settings
-(OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER, SHIFT_HOLD_MARGIN) are off, as they are by default. Still open and listed below: the views'
-arcs check of 31 outputs and the hold buffers on scan shift paths.
+Run f20 (runs/f20_port_buffers_at_pins.rst) signed off a pass with the output port buffers at their pins
+(`OUTPUT_BUFFERS_AT_PINS=1`, off by default), whose views pass the arcs check at all three corners; it is not
+release 1.0, and the figures below are not its figures. The flow inputs of every later commit equal the release
+commit's as long as the three trial settings (OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER, SHIFT_HOLD_MARGIN) are off, as
+they are by default. Still open and listed below: release 1.0's views arcs check of 31 outputs (fixed in f20, not yet
+the default or released) and the hold buffers on scan shift paths.
 
 The last repairs (`make eco-final`, flow/eco_final.tcl and flow/eco_final_route.py) on the ECO round's routed
 database swap 7 cells to SLVT for setup, buffer the 2 slew nets halfway, route the ECO round's one marker net
@@ -110,21 +113,20 @@ Closed:
   bad cases passing, and every figure equal to f17e's (runs/f19_clean_signoff.rst).
 
 Open:
-- The hand-off views' arcs check: `make views NUM_CORES=2` on f17e's database fails arcs_slow, arcs_typical and
-  arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from the block's own
-  timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and FF), the same
-  figures as f15's views, in which 30 of the 32 `axi_rdata` outputs and `sensor_trip` were over 2 ps. The cause, read
-  in OpenSTA's `write_timing_model`: an output's arc is the port's own arrival plus the driver's table delay for the
-  added load, so the resistance of a wire between the driver and the pin is missing from it; these ports' buffers sit
-  71 to 148 um from their pins. f18's trial (`make port-buffer-trial`, OUTPUT_BUFFERS_AT_PINS, off in the signed-off
-  flow) moved 103 output buffers to their pins at the clock tree stage: at global route, on placement parasitics,
-  the slow view's check passed at +1.05 ps at most, against 48 outputs over 2 ps (up to +27.87 ps) in the base
-  variant, for 53 more repair buffers, 23 more hold buffers and setup +46.7 ps against +45.9 ps. In f19 a whole pass
-  with the setting on (`make signoff OUTPUT_BUFFERS_AT_PINS=1`, from f18's placed database) gave the same global
-  route, and its views there passed all three arcs checks (at most +1.05, +0.69 and +0.51 ps at SS, TT and FF); it
-  was stopped in its detailed route by the end of the session, so the routed views with the setting remain to be
-  made and signed off. doc/integration.rst asks
-  the chip to time these outputs with 20 ps of margin or from the netlist and SPEF.
+- The hand-off views' arcs check of release 1.0: `make views NUM_CORES=2` on f17e's database fails arcs_slow,
+  arcs_typical and arcs_fast (every other view check passes): a Liberty view's clock-to-output at 10 fF differs from
+  the block's own timing by up to -17.12 ps (`axi_rdata[15]`, SS), +10.75 ps and +11.10 ps (`axi_rdata[0]`, TT and
+  FF). The cause, read in OpenSTA's `write_timing_model`: an output's arc is the port's own arrival plus the driver's
+  table delay for the added load, so the resistance of a wire between the driver and the pin is missing from it;
+  these ports' buffers sit 71 to 148 um from their pins. The fix is signed off but not yet the default: run f20
+  (runs/f20_port_buffers_at_pins.rst), `make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT_PINS=1` at commit `ac8450d`
+  with 103 output buffers moved to their pins at the clock tree stage, ended `SIGNOFF PASS evpn_engine: 29 passed`
+  with signoff/pending empty (record 18 of 18) and every own check passing, at setup +25.7 ps at SS and hold
+  +4.9 ps at FF (release 1.0: +15.1 and +0.3), and `make views` on it ended `VIEWS PASS`, the arcs within +0.02 ps
+  at SS, TT and FF. To ship it, the setting becomes the default and the next release is rebuilt from a clean
+  checkout of that commit and given its own `--release` run (about 6 h 45 min in two sittings); none of this has
+  been run. Until then doc/integration.rst asks the chip to time release 1.0's outputs with 20 ps of margin or from
+  the netlist and SPEF.
 - Hold buffers: 4,953 at the clock tree and 843 at global route (f15 and f18); 2,995 of those at the clock tree
   feed only scan inputs. f18's trial of chains stitched again in clock leaf order (`make scan-order-trial`,
   SCAN_LEAF_ORDER, off) did not remove them: 5,083 at the clock tree and 5,468 against 5,796 at global route. Read
