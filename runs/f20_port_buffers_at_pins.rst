@@ -108,6 +108,21 @@ by up to -17.12 ps at SS and +10.75 and +11.10 ps at TT and FF, the difference i
 corner: with each output port's buffer at its pin, no wire of note lies between the driver that the model times and
 the pin.
 
+Release check on this database
+------------------------------
+
+``signoff run signoff/evpn_engine.toml --release --out build/signoff/pbrel`` in a clone of commit ``6060123``
+(this record's first version) with build/ linked to the same folder, on this run's eco_final database, 15:01 to
+15:44 UTC:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the release bars applied (report.json: verdict PASS, release true, nothing not run) and exit status 0. This
+shows the database meets the release bars; it does not make it a release (below).
+
 What this closes and what it does not
 -------------------------------------
 

@@ -35,3 +35,4 @@ f19r,6_final,15.1,0.0,0.3,,0,9244.1,53.1,signoff run --release at 969fa81 on f19
 t19-pins,5_1_grt,46.7,0.0,15.0,0,,,,"make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT_PINS=1 at ac8450d from f18's placed base variant (make source-dates dated the sources back; floorplan and place kept): 103 port buffers at their pins; global route as t18-port at 12 threads; views on the global-routed database pass arcs_slow, arcs_typical and arcs_fast (+1.05, +0.69, +0.51 ps at most); detailed route begun, not finished in the session"
 t20-shift,5_1_grt,43.1,0.0,10.0,0,,,,"make shift-hold-trial NUM_CORES=3 at 4efe707 on f18's placed database: each hold repair first with the scan flops' SI checks disabled at 15 ps, then hold alone at 10 ps; hold buffers 3092 at the clock tree (base 4953) and 3858 at global route (base 5796), 1641 of them on scan inputs (base 3453), none on hops within one clock leaf; 57867 cells (base 59804); not in the signed-off flow"
 f20,6_final,25.7,0.0,4.9,,0,9253.5,53.1,"make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT_PINS=1 at ac8450d, f19's pins pass carried on from its global route (detailed route, ECO round, last repairs with nothing to repair, sign-off): SIGNOFF PASS (29 passed; record 18 of 18), pending empty, own checks and bad cases passed; make views on it: VIEWS PASS, arcs at SS, TT and FF within +0.02 ps; setting off by default, release 1.0 unchanged"
+f20r,6_final,25.7,0.0,4.9,,0,9253.5,53.1,signoff run --release at 6060123 on f20's database: SIGNOFF PASS (29 passed; record 18 of 18); meets the release bars; not a release (setting off by default)

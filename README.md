@@ -29,7 +29,8 @@ evpn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 The same `--release` run on f19's database at `969fa81` ended the same way (record 18 of 18), so the release
 stands on a database rebuilt from its own commit.
 Run f20 (runs/f20_port_buffers_at_pins.rst) signed off a pass with the output port buffers at their pins
-(`OUTPUT_BUFFERS_AT_PINS=1`, off by default), whose views pass the arcs check at all three corners; it is not
+(`OUTPUT_BUFFERS_AT_PINS=1`, off by default), whose views pass the arcs check at all three corners and on whose
+database `signoff run --release` passes too (29 passed); it is not
 release 1.0, and the figures below are not its figures. The flow inputs of every later commit equal the release
 commit's as long as the three trial settings (OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER, SHIFT_HOLD_MARGIN) are off, as
 they are by default. Still open and listed below: release 1.0's views arcs check of 31 outputs (fixed in f20, not yet
