@@ -62,7 +62,13 @@ FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
 GRID_SCRIPTS = flow/pdn.tcl flow/sensor_supply.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl
 RESIZE_SCRIPTS = flow/place.tcl
+# Output port buffers at their pins (flow/config.mk); 0 gives release 1.0's clock tree hooks.
+OUTPUT_BUFFERS_AT_PINS ?= 1
+export OUTPUT_BUFFERS_AT_PINS
 CTS_SCRIPTS = flow/rows.tcl flow/port_buffers.tcl flow/cts_prepare.tcl flow/cts_tree.tcl flow/cts.tcl
+ifeq ($(OUTPUT_BUFFERS_AT_PINS),1)
+CTS_SCRIPTS += flow/cts_prepare_pins.tcl flow/port_buffers_at_pins.tcl
+endif
 GRT_SCRIPTS = flow/rows.tcl flow/grt.tcl
 
 .PHONY: synth floorplan place cts grt route final model ci ci-flow early check-floorplan stage-report clock-report hold-buffer-report ir-estimate flow-clean
@@ -208,33 +214,6 @@ views:
 	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
 	done
-
-# Trial of the output port buffers at their pins (OUTPUT_BUFFERS_AT_PINS, flow/port_buffers_at_pins.tcl through
-# flow/trial_pre_cts.tcl), which the signed-off
-# flow does not set: the clock tree and global route in a variant of their own from the base variant's placed
-# database, then the slow timing view and the views' check on each global-routed database, the trial's and the base
-# variant's (placement parasitics, since neither is routed). The check's files item fails there by design, as the
-# GDS, SPEF and two corners are not written.
-PORT_TRIAL_VARIANT ?= port_trial
-PORT_TRIAL_RESULTS := $(WORK_HOME)/results/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
-ORFS_PORT_TRIAL = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(PORT_TRIAL_VARIANT),$(ORFS)) OUTPUT_BUFFERS_AT_PINS=1
-.PHONY: port-buffer-trial
-port-buffer-trial:
-	@test -e $(RESULTS)/3_place.odb || { echo "port-buffer-trial: no placed database in $(RESULTS)"; exit 1; }
-	rm -rf $(PORT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT) \
-	  $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
-	mkdir -p $(PORT_TRIAL_RESULTS) $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)
-	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/clock_period.txt $(RESULTS)/mem.json $(PORT_TRIAL_RESULTS)/
-	cp $(REPORTS)/scan_chains.txt $(WORK_HOME)/reports/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/
-	$(ORFS_PORT_TRIAL) do-cts
-	$(ORFS_PORT_TRIAL) do-grt
-	-$(MAKE) --no-print-directory views FLOW_VARIANT=$(PORT_TRIAL_VARIANT) VIEWS_STEPS="layout slow check" \
-	  VIEWS_ODB=$(PORT_TRIAL_RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(PORT_TRIAL_VARIANT)
-	-$(MAKE) --no-print-directory views VIEWS_STEPS="layout slow check" \
-	  VIEWS_ODB=$(RESULTS)/5_1_grt.odb VIEWS_GDS=/nonexistent VIEWS_DIR=build/views_$(FLOW_VARIANT)_grt
-	grep -h "FLW-0928" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/4_1_cts.log
-	grep -h "arcs_slow" $(WORK_HOME)/logs/asap7/evpn_engine/$(PORT_TRIAL_VARIANT)/views_check.log \
-	  $(WORK_HOME)/logs/asap7/evpn_engine/$(FLOW_VARIANT)/views_check.log
 
 # Trial of the scan chains in clock leaf order (SCAN_LEAF_ORDER, flow/scan_leaf_order.tcl through
 # flow/trial_post_cts.tcl), which the signed-off flow

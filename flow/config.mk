@@ -77,12 +77,15 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 # Timing repair waits until the SDC has been read again against the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# Trials only (make port-buffer-trial, make scan-order-trial, make shift-hold-trial): the signed-off flow sets none of
-# OUTPUT_BUFFERS_AT_PINS, SCAN_LEAF_ORDER and SHIFT_HOLD_MARGIN, so its hooks and their content stamps stay those of
-# release 1.0.
+# Output port buffers at their pins (flow/port_buffers_at_pins.tcl), on by default since run f20 signed them off: a
+# buffer that placement left 71 to 148 um from its output pin made the Liberty views' clock-to-output miss that wire
+# (release 1.0, up to -17.1 ps at SS). OUTPUT_BUFFERS_AT_PINS=0 gives release 1.0's clock tree hooks.
+OUTPUT_BUFFERS_AT_PINS ?= 1
 ifeq ($(OUTPUT_BUFFERS_AT_PINS),1)
-export PRE_CTS_TCL = $(FLOW_DIR)/trial_pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare_pins.tcl
 endif
+# Trials only (make scan-order-trial, make shift-hold-trial): the signed-off flow sets neither SCAN_LEAF_ORDER nor
+# SHIFT_HOLD_MARGIN.
 ifeq ($(SCAN_LEAF_ORDER),1)
 export POST_CTS_TCL = $(FLOW_DIR)/trial_post_cts.tcl
 endif

@@ -1,4 +1,4 @@
-# Output port buffers moved to their pins (OUTPUT_BUFFERS_AT_PINS, a trial the signed-off flow does not set)
+# Output port buffers moved to their pins (OUTPUT_BUFFERS_AT_PINS, on by default; release 1.0 had it off)
 #
 # flow/port_buffers.tcl gives every output port a buffer of its own, placed at the pin where it adds one, but a port
 # that placement already drove from a single buffer keeps that buffer where placement left it: 71 to 148 um from the

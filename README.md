@@ -167,7 +167,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-final-route-trial` | the held route of `make eco-final` on the flow's gcd design: five nets routed again with every other wire held; the same route stopped after its first iteration, which must fail on the markers left on those nets, name the kept net in them and the changed net for wider guides; and the route again with that net released and those guides widened; the first route also keeps off a box of an avoid list, and a malformed list stops the script |
 | `make signoff` | the flow to GDS, the ECO round, the last repairs, the whole `signoff run` on the eco_final variant, then the own checks on its final database (floorplan and keep-out targets, VDDA drop, scan shift, four-state reset) and all their bad cases, which run beside the sign-off run; it fails if any part failed |
 | `make ir-estimate STAGE=...` | the flow's own static drop analysis on a stage's database, to rank grids and placements before routing |
-| `make port-buffer-trial`, `make scan-order-trial`, `make shift-hold-trial` | trials of settings the signed-off flow does not use, from the base variant's placed database into a variant of their own through global route: output port buffers moved to their pins (then the slow view and the views' check on both global-routed databases), scan chains stitched again in clock leaf order, and a hold margin of its own on the scan shift paths (SHIFT_TRIAL_MARGIN, 10 ps) (each then the hold buffer report of both) |
+| `make scan-order-trial`, `make shift-hold-trial` | trials of settings the signed-off flow does not use, from the base variant's placed database into a variant of their own through global route: scan chains stitched again in clock leaf order, and a hold margin of its own on the scan shift paths (SHIFT_TRIAL_MARGIN, 10 ps), each then the hold buffer report of both. The output port buffers at their pins (`OUTPUT_BUFFERS_AT_PINS`), tried in f18 by a `make port-buffer-trial` of this kind, are the default since commit after `c3b932d`; `OUTPUT_BUFFERS_AT_PINS=0` gives release 1.0's clock tree hooks |
 | `make source-dates` | writes the content hash of the files ORFS tracks by date when build/flow/results is empty, and dates those files back when a later checkout has the same content; run by `make synth` and `make floorplan` |
 | `make hold-buffer-report STAGE=...` | hold buffers of a stage by what they feed (scan inputs, SRAM inputs, other cells, ports) and the scan shift paths within and across clock leaf nets |
 | `make secded-mutant-check` | the SEC-DED decoder in its use against the surviving mutant (must match) and an observable one (must differ); in CI |
