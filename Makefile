@@ -266,6 +266,27 @@ shift-hold-trial:
 	grep -h "shift hold margin" $(WORK_HOME)/logs/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)/4_1_cts.log \
 	  $(WORK_HOME)/logs/asap7/evpn_engine/$(SHIFT_TRIAL_VARIANT)/5_1_grt.log
 
+# The held route (flow/eco_final_route.py) in rounds, in the results folder $(1) through the ORFS command $(2), with the
+# file names of stem $(3) and the settings $(4): after the first, each round has the kept nets that touched a marker on
+# a changed net released and the changed nets left in a marker given guides widened by FINAL_GUIDE_DILATION
+# global-route cells, at most FINAL_RELEASE_ROUNDS more rounds. $(5) names the stage in its messages.
+define held_route
+round=0; \
+	  until HELD_ROUTE_STEM=$(3) FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) $(4) \
+	    $(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=$(3)_route_$$round; do \
+	    round=$$((round + 1)); \
+	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || { [ ! -s $(1)/$(3)_release_next ] && \
+	      [ ! -s $(1)/$(3)_widen_next ]; }; then \
+	      echo "$(5): held route failed in round $$((round - 1))"; exit 1; \
+	    fi; \
+	    touch $(1)/$(3)_release_next $(1)/$(3)_widen_next; \
+	    cat $(1)/$(3)_release_next >> $(1)/$(3)_released_nets; \
+	    cat $(1)/$(3)_widen_next >> $(1)/$(3)_widened_nets; \
+	    echo "$(5): held route round $$round, kept nets released: $$(cat $(1)/$(3)_release_next)," \
+	      "changed nets with widened guides: $$(cat $(1)/$(3)_widen_next)"; \
+	  done
+endef
+
 # ECO round on the routed database: repair against the extracted parasitics of the base variant (the flow's own
 # 6_final.spef, from the same extraction rules as sign-off's), an incremental route, then the flow's own final report
 # and GDS steps in the ECO variant. The round is redone when the content of its inputs changes.
@@ -280,10 +301,14 @@ ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 30
 ECO_SLEW_MARGIN ?= 30
+# all: the whole block routed again (as above); held: only the changed nets and the kept nets over the cells that the
+# repairs added, resized or moved, with every other wire held (flow/eco_final_route.py, in rounds as the last repairs)
+ECO_REROUTE ?= all
 ECO_INPUTS = flow/eco.tcl flow/clock_outliers.tcl flow/rows.tcl flow/setup.tcl $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 eco: final
-	@now=$$( (cat $(ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN)) | sha1sum | cut -d' ' -f1); \
+	@now=$$( (cat $(ECO_INPUTS); echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
+	  $(if $(filter-out all,$(ECO_REROUTE)),$(ECO_REROUTE) $(FINAL_GUIDE_DILATION) $(FINAL_RELEASE_ROUNDS) && cat flow/eco_final_route.py)) | sha1sum | cut -d' ' -f1); \
 	if [ -e $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" = "$$now" ]; then \
 	  echo "ECO round up to date"; exit 0; \
 	fi; \
@@ -294,7 +319,13 @@ eco: final
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_9_eco_in.sdc; \
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v; \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco; \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco; \
+	if [ "$(ECO_REROUTE)" = held ]; then \
+	  test -e $(ECO_RESULTS)/5_9_eco_route_in.odb; \
+	  $(call held_route,$(ECO_RESULTS),$(ORFS_ECO),5_9_eco,,ECO round); \
+	  cp $(ECO_RESULTS)/5_9_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	fi; \
 	test -e $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	$(ORFS_ECO) do-6_report do-gds; \
@@ -348,20 +379,7 @@ eco-final: eco
 	if [ "$(FINAL_ROUTER)" = held ]; then \
 	  $(FINAL_ENV) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_10_final_0; \
 	  test -e $(FINAL_RESULTS)/5_10_final_route_in.odb; \
-	  round=0; \
-	  until FINAL_GUIDE_DILATION=$(FINAL_GUIDE_DILATION) FINAL_BOX_MARGIN=$(FINAL_BOX_MARGIN) \
-	    FINAL_AVOID_FILE=$(CURDIR)/flow/eco_final_avoid.txt $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.py RUN_LOG_NAME_STEM=5_10_final_route_$$round; do \
-	    round=$$((round + 1)); \
-	    if [ $$round -gt $(FINAL_RELEASE_ROUNDS) ] || { [ ! -s $(FINAL_RESULTS)/5_10_final_release_next ] && \
-	      [ ! -s $(FINAL_RESULTS)/5_10_final_widen_next ]; }; then \
-	      echo "final repairs: held route failed in round $$((round - 1))"; exit 1; \
-	    fi; \
-	    touch $(FINAL_RESULTS)/5_10_final_release_next $(FINAL_RESULTS)/5_10_final_widen_next; \
-	    cat $(FINAL_RESULTS)/5_10_final_release_next >> $(FINAL_RESULTS)/5_10_final_released_nets; \
-	    cat $(FINAL_RESULTS)/5_10_final_widen_next >> $(FINAL_RESULTS)/5_10_final_widened_nets; \
-	    echo "final repairs: held route round $$round, kept nets released: $$(cat $(FINAL_RESULTS)/5_10_final_release_next)," \
-	      "changed nets with widened guides: $$(cat $(FINAL_RESULTS)/5_10_final_widen_next)"; \
-	  done; \
+	  $(call held_route,$(FINAL_RESULTS),$(ORFS_FINAL),5_10_final,FINAL_BOX_MARGIN=$(FINAL_BOX_MARGIN) FINAL_AVOID_FILE=$(CURDIR)/flow/eco_final_avoid.txt,final repairs); \
 	  cp $(FINAL_RESULTS)/5_10_final_in.sdc $(FINAL_RESULTS)/6_1_fill.sdc; \
 	else \
 	  attempt=0; \

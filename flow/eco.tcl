@@ -112,8 +112,38 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # the other). A stopped run leaves its partial routing in the database, and after three such runs the router ended
 # with 1,645 markers that no iteration touched. So by default (ECO_REROUTE = all) every wire is removed and the block
 # is routed again from a fresh global route, which costs about as long as the first iterations did anyway.
+# With ECO_REROUTE = held the round routes only the changed nets, with every other wire held as fixed shapes, as the
+# last repairs do (flow/eco_final_route.py, run by 'make eco' after this script with HELD_ROUTE_STEM = 5_9_eco): the
+# script writes the database with the changed nets' wires removed and their guides made (5_9_eco_route_in.odb), the
+# changed nets (5_9_eco_changed_nets) and the cells that the repairs added, resized or moved (5_9_eco_touched_cells),
+# whose kept nets on M1 and M2 over them the held route routes again too, and stops.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
-if {$reroute eq "all" && $rerouted > 0} {
+if {$reroute eq "held"} {
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isFiller]} continue
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend touched $name
+        }
+    }
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        lappend changed_nets $name
+    }
+    foreach {file items} [list 5_9_eco_touched_cells $touched 5_9_eco_changed_nets $changed_nets] {
+        set channel [open $::env(RESULTS_DIR)/$file w]
+        puts $channel [join $items "\n"]
+        close $channel
+    }
+    estimate_parasitics -global_routing
+    eco_figures "after, global route parasitics"
+    orfs_write_db $::env(RESULTS_DIR)/5_9_eco_route_in.odb
+    utl::info FLW 924 "ECO: [llength $changed_nets] changed nets and [llength $touched] touched cells written for the held route"
+} elseif {$reroute eq "all" && $rerouted > 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
@@ -125,7 +155,7 @@ if {$reroute eq "all" && $rerouted > 0} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
     set rerouted [llength [$block getNets]]
 } elseif {$reroute ne "changed"} {
-    error "ECO_REROUTE must be all or changed, not $reroute"
+    error "ECO_REROUTE must be all, changed or held, not $reroute"
 }
 
 # With ECO_REROUTE = changed, a router run stopped by DRT-1231 can be followed by another once the wires of the
@@ -169,30 +199,32 @@ proc evpn_eco_route {drt_args} {
     }
 }
 
-# A round with nothing to repair skips the router.
-if {$rerouted > 0} {
-    set drt_args [list -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-                      -verbose 1]
-    evpn_eco_route $drt_args
-    if {[check_antennas]} {
-        repair_antennas
+if {$reroute ne "held"} {
+    # A round with nothing to repair skips the router.
+    if {$rerouted > 0} {
+        set drt_args [list -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                          -verbose 1]
         evpn_eco_route $drt_args
+        if {[check_antennas]} {
+            repair_antennas
+            evpn_eco_route $drt_args
+        }
+    } else {
+        utl::info FLW 922 "ECO: nothing to repair, the routing stays as it was"
     }
-} else {
-    utl::info FLW 922 "ECO: nothing to repair, the routing stays as it was"
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    if {![design_is_routed]} {
+        error "ECO: the design has unrouted nets"
+    }
+
+    # Fill and supplies as in the flow's own fill stage
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    eco_figures "after, global route parasitics"
+
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/5_9_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-}
-
-# Fill and supplies as in the flow's own fill stage
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-eco_figures "after, global route parasitics"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_9_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -7,6 +7,11 @@
 # drawn, to a special wire of its own and becomes special for the route, with its own wire detached; the router
 # routes the changed nets around those shapes, then each held net gets its own wire back and is a signal net again.
 #
+# The ECO round's held route (flow/eco.tcl with ECO_REROUTE = held) runs this script too, with HELD_ROUTE_STEM =
+# 5_9_eco in place of 5_10_final in every file name below, and a list of the cells that its repairs added, resized or
+# moved (5_9_eco_touched_cells): a kept net with a wire or via shape on M1 to M2 over one of those cells is routed
+# again, since the cell's pins may now lie under it.
+#
 # Environment: RESULTS_DIR and REPORTS_DIR of the variant, FILL_CELLS of the platform. Reads
 # 5_10_final_route_in.odb and 5_10_final_changed_nets (both from flow/eco_final.tcl), writes 6_1_fill.odb and the
 # router's report 5_10_final_drc.rpt. A marker on a changed net stops the stage; markers between held shapes alone,
@@ -26,6 +31,7 @@ from openroad import Design, Tech
 
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
+stem = os.environ.get("HELD_ROUTE_STEM", "").strip() or "5_10_final"
 
 
 def info(text):
@@ -37,7 +43,7 @@ def fail(text):
     sys.exit(1)
 
 
-for stale in ("5_10_final_release_next", "5_10_final_widen_next"):
+for stale in (f"{stem}_release_next", f"{stem}_widen_next"):
     if os.path.exists(os.path.join(results, stale)):
         os.remove(os.path.join(results, stale))
 
@@ -47,19 +53,19 @@ design = Design(tech)
 # elapsed time in every iteration) under -threads 12.
 if os.environ.get("NUM_CORES", "").strip():
     design.evalTclString(f"set_thread_count {int(os.environ['NUM_CORES'])}")
-design.readDb(os.path.join(results, "5_10_final_route_in.odb"))
+design.readDb(os.path.join(results, f"{stem}_route_in.odb"))
 block = design.getBlock()
 
-with open(os.path.join(results, "5_10_final_changed_nets")) as handle:
+with open(os.path.join(results, f"{stem}_changed_nets")) as handle:
     changed = set(line.strip() for line in handle if line.strip())
 for name in changed:
     if block.findNet(name) is None:
-        fail(f"no net {name} in 5_10_final_route_in.odb")
+        fail(f"no net {name} in {stem}_route_in.odb")
 
 # Nets released by an earlier round of this stage (5_10_final_released_nets, written by 'make eco-final' from
 # 5_10_final_release_next): kept nets that a marker on a changed net touched. Their wires go, their guides of the
 # earlier route stay, and they are routed with the changed nets.
-released_file = os.path.join(results, "5_10_final_released_nets")
+released_file = os.path.join(results, f"{stem}_released_nets")
 released = set()
 if os.path.exists(released_file):
     with open(released_file) as handle:
@@ -67,7 +73,7 @@ if os.path.exists(released_file):
 for name in sorted(released):
     net = block.findNet(name)
     if net is None or net.isSpecial():
-        fail(f"released net {name} is no signal net of 5_10_final_route_in.odb")
+        fail(f"released net {name} is no signal net of {stem}_route_in.odb")
     if not len(net.getGuides()):
         fail(f"released net {name} has no guides to route by")
     if net.getWire() is not None:
@@ -75,6 +81,73 @@ for name in sorted(released):
     changed.add(name)
 if released:
     info(f"{len(released)} kept nets released by an earlier round, routed with the changed nets")
+
+# Kept nets over the cells that the ECO round's repairs added, resized or moved ({stem}_touched_cells, written by
+# flow/eco.tcl): a wire or via of such a net on M1 or M2 over the cell may cover the pins that the cell now has there,
+# and held as fixed shapes it would leave them without access. Their wires go, their guides of the earlier route stay.
+touched_file = os.path.join(results, f"{stem}_touched_cells")
+if os.path.exists(touched_file):
+    low = set()
+    for name in ("M1", "M2"):
+        layer = design.getDb().getTech().findLayer(name)
+        if layer is None:
+            fail(f"the technology has no layer {name}")
+        low.add(name)
+    step = 5 * block.getDbUnitsPerMicron()
+    cells = {}
+    count = 0
+    with open(touched_file) as handle:
+        for line in handle:
+            name = line.strip()
+            if not name:
+                continue
+            inst = block.findInst(name)
+            if inst is None:
+                fail(f"{touched_file}: no cell {name}")
+            box = inst.getBBox()
+            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for i in range(rect[0] // step, rect[2] // step + 1):
+                for j in range(rect[1] // step, rect[3] // step + 1):
+                    cells.setdefault((i, j), []).append(rect)
+            count += 1
+
+    def over_cell(x1, y1, x2, y2):
+        for i in range(x1 // step, x2 // step + 1):
+            for j in range(y1 // step, y2 // step + 1):
+                for a1, b1, a2, b2 in cells.get((i, j), ()):
+                    if x1 < a2 and a1 < x2 and y1 < b2 and b1 < y2:
+                        return True
+        return False
+
+    over = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in changed or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    if via.getBottomLayer().getName() not in low:
+                        continue
+                elif shape.getTechLayer().getName() not in low:
+                    continue
+                if over_cell(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                    hit = True
+                    break
+        if hit:
+            over.append(net)
+    for net in over:
+        if not len(net.getGuides()):
+            fail(f"kept net {net.getName()} over a touched cell has no guides to route by")
+        odb.dbWire_destroy(net.getWire())
+        changed.add(net.getName())
+    info(f"{len(over)} kept nets with a shape on M1 or M2 over the {count} touched cells, routed with the changed nets")
 
 # Hold every other routed signal net: its shapes to a special wire, its own wire detached.
 held = []
@@ -118,7 +191,7 @@ info(f"{len(held)} nets held as {shapes} fixed shapes, {len(changed)} nets to ro
 # where the held wires leave room. Only those nets: widened on every changed net in a trial on f16's database, the
 # guides cleared _07354_ but let net10673 drop from M5 onto V4 through the sensor's blockage (a cut short), where its
 # own guides had routed clean.
-widened_file = os.path.join(results, "5_10_final_widened_nets")
+widened_file = os.path.join(results, f"{stem}_widened_nets")
 widen = set()
 if os.path.exists(widened_file):
     with open(widened_file) as handle:
@@ -165,7 +238,7 @@ if widen:
 # without the sensor keep-out (5_10_final_keepout, in dbu) on M1 to M4 and on the vias from M4 to M5: no net but the
 # sensor's own may have a shape on M1 to M4 over the keep-out. Guides made from global-route cells cross the keep-out
 # where its edge cuts a cell, and there the router put a V4 cut into the keep-out's blockage (f17).
-boxed_file = os.path.join(results, "5_10_final_boxed_nets")
+boxed_file = os.path.join(results, f"{stem}_boxed_nets")
 boxed = set()
 if os.path.exists(boxed_file):
     with open(boxed_file) as handle:
@@ -177,10 +250,10 @@ if boxed:
     margin = float(os.environ.get("FINAL_BOX_MARGIN", "") or 0)
     if margin <= 0:
         fail(f"{len(boxed)} nets to route inside their bounding box, but FINAL_BOX_MARGIN is not above 0")
-    with open(os.path.join(results, "5_10_final_keepout")) as handle:
+    with open(os.path.join(results, f"{stem}_keepout")) as handle:
         keep = [int(value) for value in handle.read().split()]
     if len(keep) != 4 or keep[0] >= keep[2] or keep[1] >= keep[3]:
-        fail(f"5_10_final_keepout: no box in {keep}")
+        fail(f"{stem}_keepout: no box in {keep}")
 
     def outside(box, hole):
         x1, y1, x2, y2 = box
@@ -262,7 +335,7 @@ for inst in block.getInsts():
     for iterm in inst.getITerms():
         iterm.clearPrefAccessPoints()
 
-drc = os.path.join(reports, "5_10_final_drc.rpt")
+drc = os.path.join(reports, f"{stem}_drc.rpt")
 if os.path.exists(drc):
     os.remove(drc)
 # The flow's own router options (scripts/detail_route.tcl of the flow), where the platform sets them
@@ -317,13 +390,13 @@ if ours:
     # Kept nets in those markers are released for another round, which 'make eco-final' runs while there are any.
     touched = sorted(set(name for marker in ours for name in marker[4]).intersection(held_names))
     if touched:
-        with open(os.path.join(results, "5_10_final_release_next"), "w") as handle:
+        with open(os.path.join(results, f"{stem}_release_next"), "w") as handle:
             handle.write("\n".join(touched) + "\n")
         info(f"kept nets in markers on the changed nets, released for the next round: {' '.join(touched)}")
     # Changed nets in those markers whose guides are not yet widened get wider guides in the next round.
     narrow = sorted(set(name for marker in ours for name in marker[4]).intersection(changed) - widen - boxed)
     if narrow:
-        with open(os.path.join(results, "5_10_final_widen_next"), "w") as handle:
+        with open(os.path.join(results, f"{stem}_widen_next"), "w") as handle:
             handle.write("\n".join(narrow) + "\n")
         info(f"changed nets in markers, their guides widened in the next round: {' '.join(narrow)}")
     fail(f"{len(ours)} router markers on the changed nets, in {drc}")
