@@ -7,12 +7,13 @@ block of 418 x 375 um and placed eight times on the chip, once per pipeline. It 
 VDD and VSS from the chip's grid on its M9 straps, and its own sensor supply VDDA from a dedicated bump. It leaves the
 middle third of M7 free over its whole height for the chip's buses.
 
-The figures in these notes come from run f17e (runs/f17_marker_box_route.rst) where a figure names f17, from run
-f15 (runs/f15_band_grid_signoff.rst) where it names f15, and from run f11 (runs/f11_clean_signoff.rst) elsewhere.
-f17e's database, the last repairs' variant, is the signed-off one (``SIGNOFF PASS``); it differs from f15's second ECO
-round only by 7 threshold-voltage swaps, 2 slew buffers and the 5 nets routed again, none of them at a port or a
-clock, so the pins, the grid and the clock figures of f15 stand for it. The views the chip receives come from
-``make views`` on f17e's database, which is release 1.0 (``signoff run --release`` passed at commit ``d3124b8``).
+The views the chip receives are release 1.1's (commit ``eb423f4``): ``make views`` on run f20's signed-off database
+(runs/f20_port_buffers_at_pins.rst), on which ``signoff run --release`` passed at that commit
+(runs/f21_release_1_1.rst). Release 1.1 differs from release 1.0 (run f17e, runs/f17_marker_box_route.rst) in one
+step of the clock tree stage, which moves each output port's buffer to its pin; the floorplan, pins, grid, scan
+chains and constraints are those of release 1.0. The clock figures and the views' figures below are f20's; other
+figures name their run: f20, f17e, run f15 (runs/f15_band_grid_signoff.rst) or run f11
+(runs/f11_clean_signoff.rst), which had the same floorplan, pins and grid.
 
 Outline and pins
 ================
@@ -278,8 +279,9 @@ Hold uncertainty is 8 ps on every clock.
 The insertion delay of a clock is its mean arrival at the registers it reaches, counted from the block pin. The
 Liberty views carry each clock's insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
 pin, so the chip's tree can balance the block's registers against its own. The figures below are the mean, least
-and greatest register arrivals in sign-off's functional timing of f15's final database (its per-register clock
-arrivals at each corner, 10,748 registers on ``clk``, 329 on ``axi_clk`` and 33 on ``sensor_clk``).
+and greatest register arrivals in sign-off's functional timing of f20's final database, release 1.1 (its
+per-register clock arrivals at each corner in build/signoff/pb/timing/func/*/sta.tsv, 10,748 registers on ``clk``,
+329 on ``axi_clk`` and 33 on ``sensor_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +292,13 @@ arrivals at each corner, 10,748 registers on ``clk``, 329 on ``axi_clk`` and 33 
      - TT
      - FF
    * - ``clk``
-     - 430.8 ps (412.7 to 464.0)
-     - 336.8 ps (321.4 to 368.6)
-     - 283.8 ps (269.1 to 314.1)
+     - 428.1 ps (413.3 to 458.0)
+     - 334.3 ps (321.1 to 363.2)
+     - 281.6 ps (268.9 to 309.2)
    * - ``axi_clk``
-     - 425.7 ps (408.5 to 432.4)
-     - 319.6 ps (303.2 to 325.6)
-     - 258.2 ps (242.0 to 263.9)
+     - 426.1 ps (408.9 to 432.3)
+     - 319.9 ps (303.5 to 325.6)
+     - 258.5 ps (242.3 to 263.9)
    * - ``sensor_clk``
      - 192.9 ps (187.6 to 232.1)
      - 143.8 ps (139.1 to 173.5)
@@ -310,7 +312,8 @@ port registers of each clock was 11.2 to 20.9 ps at SS in f11.
 and comes out shallower, so after the trees are built, ``flow/cts_tree.tcl`` puts ``BUFx4_ASAP7_75t_L`` buffers at
 the ``axi_clk`` root, one at a time, until the mean register arrival of ``axi_clk`` at the slow corner is less than
 15 ps earlier than that of ``clk``. In f11 this took 9 buffers, and after routing the two means at SS were 7.5 ps apart.
-In sign-off's timing of f15, ``axi_clk`` arrives 5.1 ps before ``clk`` on average at SS and 25.6 ps before it at FF,
+In sign-off's timing of f20, ``axi_clk`` arrives 2.0 ps before ``clk`` on average at SS and 23.1 ps before it at FF
+(f15: 5.1 and 25.6 ps),
 since sign-off extracts the routed trees while the balance was set on estimated wires. Port skew passes at every
 corner. The AXI
 ports therefore get their own clock at the boundary rather than a clock divided inside the block.
@@ -463,8 +466,9 @@ Hand-off views
 ``make views`` writes every view into ``build/views`` from the routed database, with each step in an OpenROAD session
 of its own. The Liberty views are written at three corners, one corner a session, because with several corners
 loaded ``write_timing_model`` gave the fast view the slow clock-to-output. A last step reads every view back and
-checks it (below); on f15's second-round database and on f17e's signed-off one every check passed but the one of the
-arcs against the block's own timing, which fails on 31 outputs in f15 (below) and with the same worst figures in f17e.
+checks it (below). On f20's database, release 1.1, every check passed (``VIEWS PASS``); on f15's second-round
+database and on f17e's, release 1.0, every check passed but the one of the arcs against the block's own timing, which
+failed on 31 outputs (below).
 
 .. list-table::
    :header-rows: 1
@@ -512,13 +516,15 @@ supply pins on the 418 x 375 um outline with no obstruction in the M7 band, Open
 every port and VDD, VSS and VDDA as power pins, the slow view is nowhere earlier than the fast one, the SPEF names the
 design, and the netlist holds the SRAMs and the sensor and no physical-only cell. Each Liberty's clock-to-output of
 every clocked output at 10 fF is also held against the block's own arrival at that port in the same session, from
-the arc's clock and without derates, to within 2 ps. On f15's second-round database 190 of the 221 clocked outputs
-meet that at SS and TT and 191 at FF (``mac_rsp_valid``: 617.5 ps in the view against 617.4 ps at SS). The others
-are outputs of ``axi_rdata`` (-17.1 to +10.9 ps against the block's own timing at SS, -10.6 to +10.8 ps at TT, -7.2
-to +11.1 ps at FF) and ``sensor_trip`` (-4.5 ps at SS). Their port buffers sit 71 to 148 um from their pins, so the
-port wire carries up to 75 ps of the path at SS, and a Liberty arc into a lumped load does not model that wire. The
-chip should time these outputs with 20 ps of margin on the view's clock-to-output, or from the block's netlist and
-SPEF.
+the arc's clock and without derates, to within 2 ps. In release 1.1 (f20) all 221 clocked outputs meet that at SS,
+TT and FF, the view at most +0.02 ps from the block's own timing (``mac_rsp_valid`` at 10 fF: 621.0 ps at SS,
+478.5 ps at TT, 394.9 ps at FF). In release 1.0 (f15 and f17e) 190 of them met it at SS and TT and 191 at FF; the
+others were outputs of ``axi_rdata`` (-17.1 to +10.9 ps against the block's own timing at SS, -10.6 to +10.8 ps at
+TT, -7.2 to +11.1 ps at FF) and ``sensor_trip`` (-4.5 ps at SS), whose port buffers sat 71 to 148 um from their
+pins, so that the port wire carried up to 75 ps of the path at SS, which a Liberty arc into a lumped load does not
+model. Release 1.1's clock tree stage moves each such buffer to its pin (103 buffers). A chip still built on release
+1.0's views should time those outputs with 20 ps of margin on the view's clock-to-output, or from the block's
+netlist and SPEF.
 
 Sensor views
 ============
@@ -573,18 +579,11 @@ Some of the block's figures rest on views that are not characterized, so they ar
 * Power and IR drop take the SRAMs' and the sensor's power only from their Liberty and the assumed figures (0.8 mW
   for each notice SRAM and 0.4 mW for the sensor), so the 92.9 mW and the drops are estimates.
 
-Run f15 left setup at SS (-15.4 ps inside the block), slew (2 pins over 320 ps) and one router marker at the sensor
-halo open; the last repairs closed all three, and f17e's recorded sign-off run passed every check with nothing
-pending: setup +15.1 ps at SS, hold +0.3 ps at FF, no slew or capacitance miss, no router marker, DRC, LVS, the
-static drop (VDD 2.22%, VSS 2.46%, VDDA 1.14%) and every functional check. What stays open for the chip is the view
-arcs of the ``axi_rdata`` outputs and ``sensor_trip`` (Hand-off views, above): time them with 20 ps of margin on the
-view's clock-to-output, or from the block's netlist and SPEF. The cause is the wire between each of these ports'
-buffers and its pin (71 to 148 um), which ``write_timing_model`` leaves out of the arc. A trial with those buffers
-moved to their pins (runs/f18_clean_rebuild.rst) brought the slow view within 1.05 ps of the block's own timing at
-global route, on placement parasitics, and in f19 the typical and fast views within 0.69 and 0.51 ps
-(runs/f19_clean_signoff.rst). Run f20 carried that setting through detailed route, the ECO round and sign-off
-(``SIGNOFF PASS``, 29 passed, setup +25.7 ps at SS, hold +4.9 ps at FF), and its views passed every check, the arcs
-within +0.02 ps of the block's own timing at SS, TT and FF (runs/f20_port_buffers_at_pins.rst). That database is not
-a release: the views shipped are release 1.0's, with the margin above, until a release built with the setting as
-the flow's default replaces them. Release 1.0 itself was rebuilt from its commit with an empty build/ in f19 and
-signed off with the same figures.
+Release 1.0 (f17e) and release 1.1 (f20) both passed every sign-off check with nothing pending. Release 1.1: setup
++25.7 ps at SS, hold +4.9 ps at FF, no slew or capacitance miss, no router marker, DRC, LVS, the static drop (VDD
+2.22%, VSS 2.46%, VDDA 1.14%), every functional check, and views whose arcs agree with the block's own timing at
+every corner. Release 1.0: setup +15.1 ps at SS, hold +0.3 ps at FF, the same drops, and view arcs of the
+``axi_rdata`` outputs and ``sensor_trip`` off by up to 17.1 ps (Hand-off views, above). Release 1.1's figures come
+from f20's database, built by the flow of commit ``ac8450d`` with the output buffers' setting given on make's
+command line; the whole ``make signoff`` from a clean checkout of ``eb423f4``, where the setting is the default, had
+not ended when these notes were written (runs/f21_release_1_1.rst).

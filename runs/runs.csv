@@ -36,3 +36,5 @@ t19-pins,5_1_grt,46.7,0.0,15.0,0,,,,"make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT
 t20-shift,5_1_grt,43.1,0.0,10.0,0,,,,"make shift-hold-trial NUM_CORES=3 at 4efe707 on f18's placed database: each hold repair first with the scan flops' SI checks disabled at 15 ps, then hold alone at 10 ps; hold buffers 3092 at the clock tree (base 4953) and 3858 at global route (base 5796), 1641 of them on scan inputs (base 3453), none on hops within one clock leaf; 57867 cells (base 59804); not in the signed-off flow"
 f20,6_final,25.7,0.0,4.9,,0,9253.5,53.1,"make signoff NUM_CORES=12 OUTPUT_BUFFERS_AT_PINS=1 at ac8450d, f19's pins pass carried on from its global route (detailed route, ECO round, last repairs with nothing to repair, sign-off): SIGNOFF PASS (29 passed; record 18 of 18), pending empty, own checks and bad cases passed; make views on it: VIEWS PASS, arcs at SS, TT and FF within +0.02 ps; setting off by default, release 1.0 unchanged"
 f20r,6_final,25.7,0.0,4.9,,0,9253.5,53.1,signoff run --release at 6060123 on f20's database: SIGNOFF PASS (29 passed; record 18 of 18); meets the release bars; not a release (setting off by default)
+f21r,6_final,25.7,0.0,4.9,,0,9253.5,53.1,"signoff run --release at eb423f4 (OUTPUT_BUFFERS_AT_PINS on by default) on f20's database: SIGNOFF PASS (29 passed; record 18 of 18 against f17e's record); release 1.1"
+t21-eco-held,5_9_eco,,,,,2,,,"make -o final eco ECO_VARIANT=eco_held ECO_REROUTE=held NUM_CORES=3 at 1c3afc1 on f20's routed base variant: f20's repairs (438 nets, 70497 cells); held route of 703 nets (265 kept nets over 219 touched cells) among 60014 held, round 0 in 2 h 36 min at 3 threads (cpu 6 h 20 min against 17 h 9 min for f20's whole-block route) to 2 markers at the sensor keep-out (V4 cut short, M3 spacing); round 1 stopped for memory; off by default"
