@@ -60,6 +60,9 @@ in the same clone and build folder at 19:53 UTC. ``make source-dates`` found the
 ("dated back for ORFS"), ORFS had "Nothing to be done" for floorplan, place, cts and grt, and the detailed route
 started again from the kept global-routed database.
 
+The detailed route ran 19:54 to 21:58 UTC (1 h 54 min 43 s, peak 33.5 GB), beside a CI check of 3 threads, with
+the same violations after each iteration as f20's (20,261, 2,470, 1,481, 100, ... 0).
+
 Every database of the clean rebuild so far is byte for byte f20's (``md5sum`` of each file in both build folders):
 
 .. list-table::
@@ -80,10 +83,24 @@ Every database of the clean rebuild so far is byte for byte f20's (``md5sum`` of
    * - 5_1_grt.odb
      - ae824cc16f10...
      - ae824cc16f10...
+   * - 5_2_route.odb
+     - 790de8df4059...
+     - 790de8df4059...
+   * - 6_1_fill.odb
+     - fd4936fb0d90...
+     - fd4936fb0d90...
+   * - 6_final.v
+     - e8f38b43ab3d...
+     - e8f38b43ab3d...
+   * - 6_final.spef
+     - equal to f20's but for its ``*DATE`` line
+     - 
 
 and the clock tree log gives the same line in both: "103 port buffers moved to their pins, 3504.8 um in all". The
-detailed route, the ECO round, the last repairs and the sign-off run of the rebuild had not ended when this record
-was written; they are carried on in the same clone and build folder in the next sitting.
+ECO round (which reads the base variant's 6_1_fill.odb and 6_final.spef), the last repairs and the sign-off run of
+the rebuild had not run when this record was written: the ECO round started at about 22:05 UTC, and the end of the
+session stops it. They are carried on in the same clone and build folder in the next sitting; since the ECO round's
+inputs equal f20's, f20's round (1 h 58 min) is what to expect.
 
 ECO round with a held route (trial)
 -----------------------------------

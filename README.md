@@ -31,9 +31,9 @@ runs/signoff.csv, which is still release 1.0's record of f17e; runs/f21_release_
 
 Not yet run to its end: the whole `make signoff` from a clean checkout of `eb423f4` with an empty build/ (run f21,
 begun 17:05 UTC on 2026-12-24 in a clone of `eb423f4`, about 6 h 45 min, so in two sittings as release 1.0's f18
-and f19 were). Its synthesis netlist and its placed, clock tree and global-routed databases are byte for byte f20's
-(runs/f21_release_1_1.rst); its detailed route, ECO round, last repairs and sign-off run had not ended at this
-commit. Until they end, release 1.1's figures stand on f20's database, built by `ac8450d`'s flow with the setting
+and f19 were). Its synthesis netlist and its placed, clock tree, global-routed and detailed-routed databases and
+the final netlist are byte for byte f20's, and its extraction is too but for the SPEF's date line
+(runs/f21_release_1_1.rst); its ECO round, last repairs and sign-off run had not run at this commit. Until they end, release 1.1's figures stand on f20's database, built by `ac8450d`'s flow with the setting
 given on make's command line.
 
 Release 1.0 (commit `969fa81`, runs f17e and f19) stays as it was, with its listed views arcs miss; release 1.1
@@ -131,7 +131,7 @@ Open:
   empty build/, began at 17:05 UTC on 2026-12-24 and takes about 6 h 45 min, longer than a session leaves beside
   it; it is carried on in the same clone and build folder in the next sitting, as f18 and f19 were for release
   1.0. Until it ends, release 1.1's figures stand on f20's database, built by `ac8450d`'s flow with the setting on
-  make's command line. Through global route its databases are byte for byte f20's. runs/signoff.csv is to be
+  make's command line. Through detailed route and extraction its databases are byte for byte f20's. runs/signoff.csv is to be
   recorded again on its database (a `--record` run beside this session's other runs was stopped for memory).
 - Hold buffers: 4,953 at the clock tree and 843 at global route (f15 and f18); 2,995 of those at the clock tree
   feed only scan inputs. f18's trial of chains stitched again in clock leaf order (`make scan-order-trial`,
