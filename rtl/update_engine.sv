@@ -217,7 +217,13 @@ module update_engine
 
   assign pop_ready = take_learn;
   assign step_taken = take_due_aging | take_aging;
-  assign failed_clear = step_taken;
+
+  // The failed list is emptied when an aging step starts, and when a software command's MAC table
+  // write is granted, since that write may free a way of a listed key's buckets or write the key.
+  logic command_written;
+
+  assign command_written = (state == STATE_WRITE) & granted & (op_kind == KIND_COMMAND) & ~op_table;
+  assign failed_clear = step_taken | command_written;
 
   // An AXI reset cancels a command until its write has been granted
   logic cancel_exit;
