@@ -123,6 +123,7 @@ ci:
 	signoff run signoff/evpn_engine.toml --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) --no-print-directory secded-mutant-check
 	$(MAKE) --no-print-directory bench-window-bad
+	$(MAKE) --no-print-directory bench-failed-list-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early PLACED_ODB=$(RESULTS)/3_place.odb
 
@@ -427,6 +428,7 @@ signoff-bad:
 	$(MAKE) --no-print-directory scan-shift-bad
 	$(MAKE) --no-print-directory four-state-bad
 	$(MAKE) --no-print-directory bench-window-bad
+	$(MAKE) --no-print-directory bench-failed-list-bad
 
 # SEC-DED decoder mutants: the surviving one must match the original wherever the design uses the decoder, and an
 # observable one must be caught
@@ -448,9 +450,22 @@ bench-window-bad:
 	for case in $(BENCH_WINDOW_CASES); do \
 	  scripts/bench_bad.sh --patch tests/cases/$$case.patch --out build/bench_bad/$$case \
 	    > build/bench_bad/$$case.log 2>&1 || { cat build/bench_bad/$$case.log; exit 1; }; \
-	  grep -q "^BENCH_WINDOW PASS: the window check, and nothing else, fails on $$case" build/bench_bad/$$case.log \
+	  grep -q "^BENCH_BAD PASS: the window check, and nothing else, fails on $$case" build/bench_bad/$$case.log \
 	    || exit 1; \
 	done
+
+# The failed-list cases of test learn (a key refused after a failed learn is learned once software frees a way of
+# its buckets or writes the key) on the RTL, and on a patched copy whose failed list is emptied only by aging steps,
+# which must fail all three
+.PHONY: bench-failed-list-bad
+FAILED_LIST_CHECKS = --expect '^BENCH FAIL: freed by RAW_WRITE' --expect '^BENCH FAIL: freed by DELETE' \
+	--expect '^BENCH FAIL: written over an occupant'
+bench-failed-list-bad:
+	scripts/bench_bad.sh --test learn $(FAILED_LIST_CHECKS) --out build/bench_bad/learn_unpatched
+	scripts/bench_bad.sh --patch tests/cases/failed_list_cleared_by_aging_only.patch --test learn $(FAILED_LIST_CHECKS) \
+	  --out build/bench_bad/failed_list_cleared_by_aging_only > build/bench_bad/failed_list_cleared_by_aging_only.log 2>&1 \
+	  || { cat build/bench_bad/failed_list_cleared_by_aging_only.log; exit 1; }
+	cat build/bench_bad/failed_list_cleared_by_aging_only.log
 
 # The held route of the last repairs (flow/eco_final_route.py) on the flow's gcd design: routed clean with its
 # changed nets; stopped when the router runs only its first iteration and leaves markers on them, naming the kept net

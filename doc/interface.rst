@@ -383,7 +383,7 @@ handled by the first rule that applies.
      - The queued entry takes the new tep and keeps its place. Two pushes of one key in consecutive cycles also
        merge this way.
    * - The key is in the failed list
-     - Refused.
+     - Refused until the list is emptied.
    * - Key and tep equal those of the learn that the engine is working on
      - Refused. A push of that key with another tep is queued, so a move is never lost behind a refresh that is in
        progress.
@@ -392,8 +392,11 @@ handled by the first rule that applies.
    * - Otherwise
      - Appended.
 
-The failed list holds the four most recent keys whose learn failed because every way of their buckets was occupied.
-A newer key replaces the oldest. The list is emptied when an aging step starts. Refused pushes are not counted.
+The failed list holds the four most recent keys whose learn failed because every way of their buckets was occupied. A
+newer key replaces the oldest. A key that fails again while listed takes another place. The list is emptied when an
+aging step starts and when a software command's write to the MAC table is granted, since either can let the
+learn of a listed key succeed. A command that writes nothing (a DELETE that ends NOT_FOUND, for example) and every ARP
+command leave the list as it is. Refused pushes are not counted.
 
 Update engine
 -------------
@@ -406,7 +409,7 @@ When the engine is free it starts the pending operation of highest priority: the
 aging step that is due, the head of the learn queue, and last an aging step that is not yet due. An operation starts
 only when the notice FIFO has room for every notice it can leave: one for a learn and for a MAC insert, delete or raw
 write, none for a search, a raw read or any ARP command, and ``MAC_WAYS`` for an aging step. Notices still on their way
-into the FIFO count against the room.
+into the FIFO count against the room. A due aging step that waits for room holds back the learn queue too.
 
 A learn of (key, tep) reads the key's bucket in every MAC way. It then acts on the lowest way that holds the key with
 no uncorrectable error.
@@ -450,7 +453,8 @@ Aging
 ``AGE_INTERVAL`` cycles, up to two credits, and each aging step spends one. With two credits the step is due and ranks
 above the learn queue. With one it runs only when no learn is waiting. Steps therefore run at one per interval on
 average, and a busy learn queue delays a step by at most one interval. While ``AGE_INTERVAL`` is 0 no credit is added
-and no step starts.
+and no step starts. Nonzero values below 64 are not supported, because aging steps then fall behind the timer and can
+hold off learning.
 
 A write to ``AGE_INTERVAL`` restarts the timer and keeps the credits. The write takes effect at the ``axi_clk`` edge
 after the one at which it is accepted, which is also the edge at which ``axi_bvalid`` rises for it. If that is ``clk``
@@ -473,7 +477,7 @@ with each step.
      - None
      - None
    * - Dynamic with age 0, 1 or 2
-     - age := age + 1
+     - age := age + 1, the rest kept
      - None
    * - Dynamic with age 3
      - Zero entry
@@ -548,8 +552,8 @@ Access rules
 The slave accepts one read and one write at a time. A new read address is accepted only after the previous read data
 has been taken, and a new write only after the previous write response has been taken. Reads and writes proceed
 independently. AW and W may be accepted together or one before the other, and the write takes effect once both are
-accepted. Read data is returned one ``axi_clk`` cycle after the read address is accepted. Address bits [1:0] are
-ignored.
+accepted. ``axi_rvalid`` rises, with the data, at the ``axi_clk`` edge after the one at which the read address is
+accepted, as ``axi_bvalid`` does for a write. Address bits [1:0] are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +607,7 @@ Register map
      - ``AGE_INTERVAL``
      - RW
      - AXI, 0
-     - [31:0] ``clk`` cycles per aging step, 0 for off.
+     - [31:0] ``clk`` cycles per aging step, 0 for off, otherwise at least 64.
    * - 0x010
      - ``CMD``
      - RW
@@ -668,7 +672,7 @@ Register map
    * - 0x064
      - ``SENSOR_STATUS``
      - RO
-     - AXI, 0
+     - AXI, 0x0004_0000
      - [9:0] CODE, [16] CODE_SEEN, [17] TRIP, [18] SETTINGS_BUSY.
 
 Every other address, including 0x018, 0x01C and 0x05C, is unmapped.
@@ -797,7 +801,8 @@ Table entries
 
 A way entry is a 117-bit image. Bits [108:0] are data and bits [116:109] are the check bits of the Hsiao code below.
 The image is spread over the three 2048x39 macros of its way, macro part k (k = 0, 1, 2) holding image bits
-[39k+38:39k]. Unused data bits are written as 0. The all-zero image is a valid codeword and is an empty entry.
+[39k+38:39k]. Learns and inserts write unused data bits as 0, a raw write as given, and an aging step keeps them.
+The all-zero image is a valid codeword and is an empty entry.
 
 .. list-table:: MAC entry
    :header-rows: 1
@@ -829,7 +834,7 @@ The image is spread over the three 2048x39 macros of its way, macro part k (k = 
      - Key, MAC address.
    * - [108:90]
      -
-     - 0.
+     - Unused.
 
 .. list-table:: ARP entry
    :header-rows: 1
@@ -852,7 +857,7 @@ The image is spread over the three 2048x39 macros of its way, macro part k (k = 
      - The bound MAC address.
    * - [108:105]
      -
-     - 0.
+     - Unused.
 
 Hsiao code
 ----------
@@ -944,10 +949,10 @@ Where requests meet
    * - Requests
      - Outcome
    * - Lookup and a table write on the same bucket
-     - The lookup sees the write if the write was made before the lookup's read in cycle t+2, and not otherwise.
-       Lookups of one key see its writes in write order, and a later lookup never sees an older state than an
-       earlier one. A lookup sampled in or after the cycle in which a write's notice is first offered on
-       ``ntf_data``, or after software has read BUSY 0 for the command that made the write, sees that write. Between
+     - The lookup sees the write if the write was made before the lookup's read in cycle t+2, and not otherwise. Lookups
+       of one key see its writes in write order, and a later lookup never sees an older state than an earlier one. A
+       lookup sampled at or after the ``clk`` edge at which a write's notice first appears on ``ntf_data`` sees that
+       write, and so does a lookup sampled after software has read BUSY 0 for the command that made the write. Between
        the cause of a write and those points, a lookup may see the table before or after it.
    * - Two lookups of one key
      - Both read the table independently and are answered in order.
@@ -1011,7 +1016,8 @@ Core reset
 
 ``rst_n`` stops answers and notices, empties the lookup pipelines, the learn queue and the notice FIFO, aborts any
 software command, clears the counters and ``ERR_LOG``, clears the failed list and the aging credits, and sets the aging
-index to 0. When it ends the table clear runs.
+index to 0. When it ends the table clear runs. With ``AGE_INTERVAL`` at a nonzero value N, the timer restarts as after
+a write with effect at edge 3 after ``rst_n`` rises, so the first credit comes at edge N+4.
 
 .. list-table::
    :header-rows: 1
@@ -1052,12 +1058,14 @@ the clocks are synchronous, and acts on it in every ``clk`` cycle in which the c
 * Neither completion is reported. CODE is held at NONE and WAY, BUCKET and ``RESULT`` at 0, and they keep these
   values until the next command completes.
 
-When the AXI logic leaves reset, ``CMD_STATUS`` therefore reads 0 (BUSY 0, CODE NONE). If both resets overlap, the one
-that ends last decides, so ``CMD_STATUS`` reads 0x8 when the core reset ends last.
+When the AXI logic leaves reset, ``CMD_STATUS`` therefore reads 0 (BUSY 0, CODE NONE). If both resets overlap, the
+reset whose logic leaves reset last (edge 5 of its own clock) decides, so ``CMD_STATUS`` reads 0x8 when that is the
+core reset.
 
 Because ``CTRL`` returns to 0x1 and ``AGE_INTERVAL`` to 0, learning stays on and aging stops until software writes the
 interval again. ``SENSOR_CTRL`` returns to 0, and the next settings round turns the sensor off. ``SENSOR_STATUS``
-returns to 0, and the code held in the sensor domain at the reset may be delivered to it once more.
+returns to 0x0004_0000, and the code held in the sensor domain at the reset may be delivered to it once more.
+SETTINGS_BUSY reads 1 until the reset value of ``SENSOR_CTRL`` has reached the sensor.
 
 .. list-table::
    :header-rows: 1

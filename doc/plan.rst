@@ -232,15 +232,19 @@ refused, and a push of that key with another endpoint is queued. To keep the que
 against the 16 queued keys in one cycle and applied in the next, and a push that matches the push just ahead of it
 in the apply stage takes that push's slot.
 
-A key whose learn finds all its buckets full enters a four-entry failed list and is refused until the next aging step
-starts. Without this, one unlearnable source sending every few cycles keeps the queue busy for good. The aging step
-is also ranked above the queue once it is due, so such a source can never hold aging off.
+A key whose learn finds all its buckets full enters a four-entry failed list, and its pushes are refused until the list
+is emptied. The list is emptied when an aging step starts and when a software command's write to the MAC table is
+granted. Either can free a way of a listed key's buckets, and the command can also write the key itself, after which
+refusing the key serves nothing. Without the list, one unlearnable source sending every few cycles would hold the queue
+for good while nothing in the table changes. The aging step is also ranked above the queue once it is due, so such a
+source can never hold aging off.
 
 The aging scanner counts ``AGE_INTERVAL`` cycles and adds a credit each time, up to two. With two credits the step is
-due and ranks above the learn queue, with one it waits for an empty queue. Steps run at one per interval on average,
-and a busy queue delays a step by one interval at most. A step visits one bucket index in every MAC way, adds one to
-the age of each dynamic entry, and deletes the entries whose age was already 3, with an AGE_OUT notice each. At an
-interval of I cycles an entry lives between 3 x 2,048 x I and 4 x 2,048 x I cycles after its last refresh.
+due and ranks above the learn queue, with one it waits for an empty queue. Steps run at one per interval on average, and
+a busy queue delays a step by one interval at most. Nonzero intervals below 64 cycles are not supported, because steps
+then fall behind the timer and can hold off learning. A step visits one bucket index in every MAC way, adds one to the
+age of each dynamic entry, and deletes the entries whose age was already 3, with an AGE_OUT notice each. At an interval
+of I cycles an entry lives between 3 x 2,048 x I and 4 x 2,048 x I cycles after its last refresh.
 
 Memories
 ========
@@ -455,6 +459,13 @@ netlist with the RTL, which could not pair some registers that synthesis had leg
 Synthesis also keeps Yosys's state machine extraction off, so that the engine's decision registers, which have no
 reset, keep their encoding. From the freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and is listed here.
+
+Changes since the freeze:
+
+* ``failed_clear`` in the update engine also empties the failed list when a software command's MAC table write is
+  granted (see Learning and aging). The reason is a failing directed test: a listed key whose bucket software had
+  freed, or which software had written, stayed refused until the next aging step. The three cases are in test
+  ``learn``, and ``make bench-failed-list-bad`` shows them failing on the old rule.
 
 Macro regions and the band
 --------------------------

@@ -2870,8 +2870,104 @@ module evpn_engine_tb;
     final_checks();
   endtask
 
+  // A key refused after a failed learn is learned once software frees a way of its buckets or writes it
+  task automatic fill_buckets(input key_t key, output key_t occupants [$]);
+    occupants.delete();
+    for (int way = 0; way < MacWays; way++) begin
+      key_t other = fresh_mac_key_at(way, mac_bucket(way, key));
+      occupants.push_back(other);
+      command(OpRawWrite, 0, mac_image(other, 1, 1, 13'(100 + way)), way, mac_bucket(way, key));
+    end
+    settle_commands();
+  endtask
+
+  task automatic fail_learn(input key_t key, input string what);
+    int first = offered_notices.size();
+    send_mac(key, 1, 13'h21);
+    wait_cycles(150);
+    if (count_offered(NoticeLearnDrop, key, first) != 1) begin
+      report_error($sformatf("%s: no LEARN_DROP with every way of the buckets taken", what));
+    end
+    expect_register(AddrCntBucketFull, 32'(mac_model.bucket_full_count), {what, ": CNT_BUCKET_FULL"});
+  endtask
+
+  task automatic expect_lookup(input key_t key, input logic [12:0] dest, input string what);
+    mac_seen.delete(key);
+    send_mac(key, 0, 13'h0000);
+    wait_cycles(12);
+    if (!mac_seen.exists(key) || !mac_seen[key].hit || mac_seen[key].dest != dest) begin
+      report_error($sformatf("%s: lookup does not give dest %0h", what, dest));
+    end
+  endtask
+
+  task automatic failed_list_cases();
+    key_t key;
+    key_t occupants [$];
+    int present_way;
+    int free_way;
+    int first;
+    int last;
+
+    // A RAW_WRITE of the zero image frees the last way, and the next miss learns into it
+    key = fresh_mac_key();
+    fill_buckets(key, occupants);
+    fail_learn(key, "freed by RAW_WRITE");
+    command(OpRawWrite, 0, '0, MacWays - 1, mac_bucket(MacWays - 1, key));
+    settle_commands();
+    first = offered_notices.size();
+    for (int send = 0; send < 3; send++) begin
+      send_mac(key, 1, 13'h21);
+      wait_cycles(200);
+    end
+    mac_model.scan_key(key, present_way, free_way);
+    if (count_offered(NoticeLearn, key, first) != 1 || present_way != MacWays - 1) begin
+      report_error($sformatf("freed by RAW_WRITE: %0d LEARN notices, key in way %0d, expected 1 in way %0d",
+                             count_offered(NoticeLearn, key, first), present_way, MacWays - 1));
+    end
+    expect_lookup(key, 13'h21, "freed by RAW_WRITE");
+
+    // A DELETE frees way 1 and an INSERT puts the key there, so a packet from another endpoint moves it
+    key = fresh_mac_key();
+    fill_buckets(key, occupants);
+    fail_learn(key, "freed by DELETE");
+    command(OpDelete, 0, mac_image(occupants[1], 0, 0, 0));
+    command(OpInsert, 0, mac_image(key, 0, 1, 13'h21));
+    settle_commands();
+    mac_model.scan_key(key, present_way, free_way);
+    if (present_way != 1) begin
+      report_error($sformatf("freed by DELETE: the INSERT put the key in way %0d, expected 1", present_way));
+    end
+    first = offered_notices.size();
+    for (int send = 0; send < 3; send++) begin
+      send_mac(key, 1, 13'h22);
+      wait_cycles(200);
+    end
+    last = last_offered(key, first);
+    if (count_offered(NoticeMove, key, first) != 1 || last < 0 || offered_notices[last][20:8] != 13'h22) begin
+      report_error($sformatf("freed by DELETE: %0d MOVE notices to endpoint 22, expected 1",
+                             count_offered(NoticeMove, key, first)));
+    end
+    expect_lookup(key, 13'h22, "freed by DELETE");
+
+    // A RAW_WRITE of the key over another key's entry frees nothing, yet the key is in the table to move
+    key = fresh_mac_key();
+    fill_buckets(key, occupants);
+    fail_learn(key, "written over an occupant");
+    command(OpRawWrite, 0, mac_image(key, 0, 1, 13'h21), 2, mac_bucket(2, key));
+    settle_commands();
+    first = offered_notices.size();
+    send_mac(key, 1, 13'h22);
+    wait_cycles(200);
+    last = last_offered(key, first);
+    if (last < 0 || offered_notices[last][2:0] != NoticeMove || offered_notices[last][20:8] != 13'h22) begin
+      report_error("written over an occupant: no MOVE to endpoint 22");
+    end
+    expect_lookup(key, 13'h22, "written over an occupant");
+  endtask
+
   // Learning cases: local to remote move, static entries, learning off, merged pushes, a move beside a
-  // refresh, and software racing a learn
+  // refresh, software racing a learn,
+  // and the failed list ended by software writes
   task automatic test_learn();
     key_t local_key;
     key_t static_key;
@@ -3032,6 +3128,7 @@ module evpn_engine_tb;
       end
       command(OpDelete, 0, mac_image(race_key, 0, 0, 0));
     end
+    failed_list_cases();
     aging_restart_cases();
     quiesce();
     final_checks();
