@@ -75,6 +75,11 @@ The project's own checks cover what the testbench cannot reach.
      - Runs the testbench's ``sensor`` test in Verilator on the RTL, which must pass, and on patched copies of
        ``rtl/sensor_if.sv``, each of which must fail the sensor reset window check and no other check.
      - ``tests/cases/sensor_settings_late_after_reset.patch``, ``tests/cases/sensor_clock_stopped_in_reset.patch``
+   * - ``make bench-failed-list-bad``
+     - Runs the testbench's ``learn`` test in Verilator on the RTL, which must pass, and on a patched copy of
+       ``rtl/update_engine.sv`` whose failed list is emptied by aging steps alone, which must fail each of the three
+       failed-list cases.
+     - ``tests/cases/failed_list_cleared_by_aging_only.patch``
 
 Bench runs
 ==========
@@ -145,148 +150,14 @@ Bench runs
    * - ``learn``
      - A local entry hit from endpoint 7, a static entry hit by sources, learning off and on, three pushes of one
        key in consecutive cycles, endpoints 3 then 4, a move pushed 1 to 24 cycles after a refresh and the reverse
-       order, an INSERT racing a learn of the same key at 14 spacings, and ``AGE_INTERVAL`` writes of 200, 200, 199
-       and 0 timed to edges where the old count reaches the interval.
+       order, an INSERT racing a learn of the same key at 14 spacings, three keys refused after a LEARN_DROP with
+       aging off (every way of their buckets holding static entries) whose buckets software then changes, and
+       ``AGE_INTERVAL`` writes of 200, 200, 199 and 0 timed to edges where the old count reaches the interval.
      - MOVE to endpoint 7, no notice for the static entry or with learning off, one LEARN for the merged pushes,
-       endings at 4, 7 and 5, a lookup after each race that gives the dest of the last notice, and each aging step
-       after its credit and within 100 edges of it, with as many steps as credits.
-   * - ``commands``
-     - Byte strobes, undefined bits, writes to read-only registers, address bits [1:0], six unmapped addresses,
-       every MAC and ARP command including NOT_FOUND, FULL with one way uncorrectable and BAD_COMMAND, a ``CMD``
-       write while busy with a ``DATA`` write behind it, and a read and a write of ``DATA1`` accepted together.
-     - Every ``CMD_STATUS`` and RESULT against the model, SLVERR and 0 for unmapped addresses, an INSERT's notice
-       within 16 cycles of its completion, no notice from ARP commands, the busy write starting nothing, and the
-       read returning the old or the new value.
-
-Resets
-======
-
-Each reset is applied alone in the middle of traffic, and an access is made in the first cycle after release that
-the specification accepts. Edges are counted on the reset's own clock, edge 1 being the first after release.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 13 13 30 44
-
-   * - Reset
-     - Run
-     - Access after release
-     - Checked
-   * - ``rst_n``
-     - ``resets_core``
-     - MAC and ARP requests sampled at edges 1 to 8.
-     - Edges 1 to 4 get no answer. The request of edge 5 is answered at edge 13 as a clear miss (hit, err, dest and
-       mac all 0), and so are 6 to 8, checked exactly.
-   * - ``axi_rst_n``
-     - ``resets_axi``
-     - A read of ``CMD_STATUS`` or a write of ``DATA1``, presented in the first ``axi_clk`` cycle after release.
-     - Not accepted before edge 5, then OKAY with ``CMD_STATUS`` 0 or ``DATA1`` reading back the value written. The
-       specification gives edge 5 as the earliest, so a later acceptance passes too. All were accepted by edge 5.
-   * - ``sensor_rst_n``
-     - ``sensor``
-     - The second sensor reset, during lookups and conversions, is released with a ``SENSOR_CTRL`` write waiting.
-     - ``sensor_trip`` must rise between ``sensor_clk`` edges 22 and 37 (settings taken from edge 5 and within 20
-       cycles, then a 16-cycle conversion). It rose at edge 22. ``make bench-window-bad`` runs this test on two
-       patched copies of the RTL, and the window check, alone, fails on each: settings held off for 16 cycles after
-       the release (edge 38) and the sensor macro's clock stopped during the reset (edge 5).
-
-Results
-=======
-
-The last whole sign-off run is f17e (runs/f17_marker_box_route.rst), on the signed-off database of the last
-repairs, with the testbench of commit ``f030927`` (the same testbench as ``2183508`` and ``26fd19f``); it passed. The
-figures in the resets table come from f15's bench check, which ran the same testbench on the same RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 20 46
-
-   * - Check
-     - Run
-     - Result
-   * - ``make model``
-     - Runs the two Murphi models of the table update protocol in rumur (messages, and the pipeline cycle by cycle)
-       for ownership, data, order and deadlock. The sizes and what they leave out are in model/FINDINGS.rst.
-     - variants with one rule broken, not kept (model/FINDINGS.rst)
-   * - ``make bench-window-bad``
-     - Runs the testbench's ``sensor`` test in Verilator on the RTL, which must pass, and on patched copies of
-       ``rtl/sensor_if.sv``, each of which must fail the sensor reset window check and no other check.
-     - ``tests/cases/sensor_settings_late_after_reset.patch``, ``tests/cases/sensor_clock_stopped_in_reset.patch``
-
-Bench runs
-==========
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 48 40
-
-   * - Run
-     - Stimulus
-     - Checks
-   * - ``workload``
-     - 20,000 cycles at 7 of 8 slots on both ports: new remote hosts, moves, local hosts moving behind an endpoint,
-       static and local keys, random misses. Software inserts, deletes, searches and raw reads every 150 to 400
-       cycles. Aging at 128 cycles over 24 planted entries of age 3. ``ntf_ready`` high 70% of cycles and held low
-       for 250 to 450 cycles about every 2,000.
-     - Answers and notices against the model, error and drop counters 0, every key looked up again at the end, at
-       least 20 planted entries aged out and none left where the scanner has passed. Gives the lookups per 8
-       cycles for the goals.
-   * - ``resets_core``
-     - A core reset 2 cycles after an INSERT's ``CMD`` write is accepted, beside lookups at 80% from a pool of
-       learning sources, aging at 3,000 and the sensor tripped. A SEARCH written during the reset, requests at edges
-       1 to 8 after release, an INSERT written in the table clear. Then a second core reset and an INSERT waiting in
-       the clear that an AXI reset aborts.
-     - The cut command reads ``CMD_STATUS`` 0x8 and RESULT 0. During the reset, core registers read their reset
-       values, ``AGE_INTERVAL`` and ``SENSOR_CTRL`` keep theirs, the SEARCH is not run and ``sensor_trip`` stays
-       high. The INSERT from the clear completes after edge 2,052. The ARP entries are gone and the pool's sources
-       are learned again. The aborted INSERT leaves no notice and ``CMD_STATUS`` 0, and the SEARCH after it waits
-       for the clear.
-   * - ``resets_axi``
-     - 20 AXI resets of about 6 ``axi_clk`` cycles beside pool lookups, with learning off, aging at 5,000 and the
-       sensor tripped. Each cuts a command 0 to 11 cycles after its RAW_WRITE was accepted or 0 to 14 cycles after
-       its INSERT. A read or write in the first cycle after each release.
-     - No AXI handshake from edge 3 after the fall to edge 4 after the rise. The command ends either whole with its
-       notice or not at all, checked by RAW_READ or SEARCH. ``CTRL``, ``AGE_INTERVAL``, ``CMD``, ``SENSOR_CTRL``,
-       ``DATA`` and ``CMD_STATUS`` read their reset values. ``sensor_trip`` falls once the sensor is turned off.
-   * - ``sensor``
-     - Temperature code 500 and voltage code 300 in the sensor model. Trip levels 600 and 450, two quick
-       ``SENSOR_CTRL`` writes, a sensor reset with two writes inside it, turning the sensor off, and a second sensor
-       reset with a write waiting, all beside pool lookups.
-     - ``SENSOR_STATUS`` reaches the expected CODE, CODE_SEEN, TRIP and SETTINGS_BUSY within 42 ``sensor_clk``
-       cycles, showing only old or new values on the way. In the reset, writes complete, SETTINGS_BUSY stays 1, no
-       new code appears and ``sensor_trip`` is low from edge 3. With EN 0 the trip falls and no code arrives.
-   * - ``ecc``
-     - Single errors in a check bit and a data bit, double errors (dest 165 stored as 175, and an entry of age 3),
-       planted by RAW_WRITE with CHECK_FLIP beside lookups at 4 of 8. Aging at 8 cycles over them, a learn, INSERT,
-       DELETE and SEARCH into their buckets, an uncorrectable way whose valid bit reads 0, ARP single and double
-       errors, each way position free or uncorrectable under a learn and an INSERT, and a single error in each of the
-       117 bits of every way of both tables.
-     - Corrected answers and the err flags, ``CNT_CORRECTED`` and ``CNT_UNCORRECTABLE`` exactly, ``ERR_LOG``.
-       Aging passes an uncorrectable entry without a write, a learn or an INSERT takes the way above it, and only a
-       raw write replaces it. Where that way is the last one, a learn gives LEARN_DROP and an INSERT gives FULL.
-   * - ``aging``
-     - Five sources whose buckets hold static entries, first four and then five. A source every 10 cycles beside
-       full-rate lookups with every way of its buckets taken, way 0 by an entry of age 3. Aging at 64 cycles over
-       48 indexes that each hold an entry of age 3, and entries of age 0 to 2. Eight steps of five AGE_OUT notices
-       to a receiver that makes each notice wait 1 to 10 cycles.
-     - With aging off, four failing keys drop once each and five keep dropping. The AGE_OUT of index k comes
-       between 64(k+1) and 64(k+2)+96 edges after the interval write, 48 in all. The source is learned into way 0
-       at endpoint 77 after its index ages out. One visit adds one to an age. Every entry of the bursts leaves one
-       AGE_OUT, in index and way order.
-   * - ``full``
-     - ``ntf_ready`` held low while new keys are learned at 2 of 8 slots, then aging at 16 cycles over 48 entries of
-       age 3, then the port released and ready 40% of cycles.
-     - 272 to 276 pushes held (256 learns in the FIFO and 16 queued, plus up to four on the way), learn queue drops
-       counted, the first AGE_OUT only after at least 251 notices, every entry of age 3 leaves exactly one AGE_OUT
-       in way order, and every push is a LEARN, a LEARN_DROP or a queue drop.
-   * - ``learn``
-     - A local entry hit from endpoint 7, a static entry hit by sources, learning off and on, three pushes of one
-       key in consecutive cycles, endpoints 3 then 4, a move pushed 1 to 24 cycles after a refresh and the reverse
-       order, an INSERT racing a learn of the same key at 14 spacings, and ``AGE_INTERVAL`` writes of 200, 200, 199
-       and 0 timed to edges where the old count reaches the interval.
-     - MOVE to endpoint 7, no notice for the static entry or with learning off, one LEARN for the merged pushes,
-       endings at 4, 7 and 5, a lookup after each race that gives the dest of the last notice, and each aging step
-       after its credit and within 100 edges of it, with as many steps as credits.
+       endings at 4, 7 and 5, and a lookup after each race that gives the dest of the last notice. After a RAW_WRITE
+       of the zero image to the last way, one LEARN into that way. After a DELETE of way 1's entry and an INSERT of
+       the key at endpoint 0x21, one MOVE to 0x22. After a RAW_WRITE of the key over way 2's entry, a MOVE to 0x22.
+       Each aging step comes after its credit and within 100 edges of it, with as many steps as credits.
    * - ``commands``
      - Byte strobes, undefined bits, writes to read-only registers, address bits [1:0], six unmapped addresses,
        every MAC and ARP command including NOT_FOUND, FULL with one way uncorrectable and BAD_COMMAND, a ``CMD``
