@@ -205,15 +205,39 @@ check-vdda-drop-bad:
 
 # Hand-off views in build/views, each timing view in a session of its own. VIEWS_ODB and VIEWS_GDS take another
 # database, such as a placed one, to try the script on.
-# VIEWS_DIR and VIEWS_STEPS let a trial write a few of the views elsewhere.
+# VIEWS_DIR, VIEWS_STEPS and VIEWS_LOG let a trial write a few of the views elsewhere, with logs of its own.
 VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_DIR ?= build/views
-VIEWS_STEPS ?= layout slow typical fast check
+# The SDC of each mode is resolved at each corner in a session of its own, then read back alone. Every resolve step
+# must come before the readback steps.
+VIEWS_SDC_STEPS = $(foreach action,resolve readback,$(foreach mode,func shift,\
+	$(foreach corner,slow typical fast,$(action)_$(mode)_$(corner))))
+VIEWS_STEPS ?= layout slow typical fast $(VIEWS_SDC_STEPS) check
+# Empty: clocks are propagated when the database is routed. 1 propagates them on a clock tree or global route trial.
+VIEWS_CLOCK_TREE ?=
+VIEWS_LOG ?= views
 views:
 	for step in $(VIEWS_STEPS); do \
 	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
+	    VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$$step || exit 1; \
+	done
+
+# Bad SDC views: each case edits the slow functional SDC of a copy of VIEWS_DIR, whose other views are links. The
+# check on the copy must fail, and its slow functional result must name the edited port.
+VIEWS_BAD_CASES = views_sdc_value views_sdc_reference
+.PHONY: views-sdc-bad
+views-sdc-bad:
+	for case in $(VIEWS_BAD_CASES); do \
+	  good=$(abspath $(VIEWS_DIR)); bad=$(abspath $(VIEWS_DIR))_bad/$$case; \
+	  rm -rf $$bad $(LOGS)/$${case}_check.log; mkdir -p $$bad; \
+	  ln -s $$good/* $$bad/ && rm $$bad/work $$bad/evpn_engine_func_slow.sdc && cp -r $$good/work $$bad/work || exit 1; \
+	  port=$$(tclsh tests/cases/$$case.tcl $$good/evpn_engine_func_slow.sdc $$bad/evpn_engine_func_slow.sdc) || exit 1; \
+	  echo "$$case: $$port"; \
+	  if $(MAKE) --no-print-directory views VIEWS_DIR=$$bad VIEWS_LOG=$$case \
+	       VIEWS_STEPS="readback_func_slow check"; then exit 1; fi; \
+	  grep '^FAIL  sdc_func_slow ' $(LOGS)/$${case}_check.log | grep -F "$$port" || exit 1; \
 	done
 
 # Trial of the scan chains in clock leaf order (SCAN_LEAF_ORDER, flow/scan_leaf_order.tcl through

@@ -496,8 +496,9 @@ failed on 31 outputs (below).
      - Parasitics extracted from the final layout by OpenRCX at the platform's one extraction corner. It serves all
        three Liberty views.
    * - SDC
-     - ``evpn_engine_func.sdc``, ``evpn_engine_shift.sdc``
-     - Copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``, one a mode.
+     - ``evpn_engine_func_slow.sdc``, ``_typical.sdc``, ``_fast.sdc``, and the same three for ``shift``
+     - The constraints of each mode as the corner's timing session resolved them, written by OpenSTA's
+       ``write_sdc``. They need no other file.
    * - Sensor
      - ``tv_sensor.lef``, ``tv_sensor_ss.lib``, ``tv_sensor_tt.lib``, ``tv_sensor_ff.lib``, ``tv_sensor.sv``
      - Copies of the sensor views that the block was built and signed off with (`Sensor views`_).
@@ -511,10 +512,23 @@ shift the chip meets the 4 ns port budgets, against which sign-off times the blo
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0, since the slave answers only OKAY or SLVERR, so the views give
 them no clock arc.
 
+Each port budget in ``constraints/`` is set against the register clock pin nearest its clock's mean arrival, so that
+the budget moves with the clock tree. The pin is chosen when the file is read, by a Tcl helper of the sign-off
+installation, and with one corner loaded it differs between corners (for ``clk``, a learn queue register at SS, an
+update engine register at TT). So every view gives each budget as ``-clock CLOCK -reference_pin PIN`` with the pin
+that its corner's session chose, and the chip should time each corner with its own file. The files hold times in ps
+and capacitances in fF without a ``set_units`` line, as the ASAP7 cell libraries do. Pins are named flat, as in the
+netlist (``u_learn_queue.failed_entry_key[248]$_DFFE_PP_/CLK`` is an escaped identifier there), and the exceptions'
+reasons, which are comments in ``constraints/``, are not carried over.
+
 The check step reads each view back: the GDS is a copy of the final one, the LEF has 456 signal pins and the three
 supply pins on the 418 x 375 um outline with no obstruction in the M7 band, OpenSTA reads each Liberty with a pin for
 every port and VDD, VSS and VDDA as power pins, the slow view is nowhere earlier than the fast one, the SPEF names the
-design, and the netlist holds the SRAMs and the sensor and no physical-only cell. Each Liberty's clock-to-output of
+design, and the netlist holds the SRAMs and the sensor and no physical-only cell. Each SDC view is read in a session
+of its own corner without the sign-off installation (it may hold no ``source`` command), and its port delays (port,
+clock, edge, reference pin, minimum or maximum, rise or fall, value) and its other commands, as written and as read
+back, must equal those of ``constraints/`` resolved in that corner's session. ``make views-sdc-bad`` shows the check
+failing on a view with one delay 1 ps later and on one with a reference pin of the wrong clock. Each Liberty's clock-to-output of
 every clocked output at 10 fF is also held against the block's own arrival at that port in the same session, from
 the arc's clock and without derates, to within 2 ps. In release 1.1 (f20) all 221 clocked outputs meet that at SS,
 TT and FF, the view at most +0.02 ps from the block's own timing (``mac_rsp_valid`` at 10 fF: 621.0 ps at SS,

@@ -27,8 +27,11 @@ set libraries [dict create \
 # A timing view is written in a session that holds its own corner's libraries alone. With several corners loaded,
 # write_timing_model gave the fast view the slow clock-to-output.
 source $::env(PLATFORM_TCL)
-if {$step in {layout slow typical fast}} {
-    foreach library [dict get $libraries [expr {$step eq "layout" ? "slow" : $step}]] {
+set corner [expr {$step eq "layout" ? "slow" : $step}]
+set action ""
+regexp {^(resolve|readback)_(func|shift)_(slow|typical|fast)$} $step -> action mode corner
+if {[dict exists $libraries $corner]} {
+    foreach library [dict get $libraries $corner] {
         read_liberty $library
     }
 }
@@ -45,14 +48,53 @@ foreach net [$block getNets] {
 }
 puts "VIEWS [file tail $odb] is [expr {$routed ? {routed} : {not routed}}]"
 
+# Clock tree
+# A trial on the clock tree or global route database can set VIEWS_CLOCK_TREE to 1, so that its constraints are read
+# with propagated clocks and the port budgets take reference pins as on the routed block.
+set clock_tree $routed
+if {[info exists ::env(VIEWS_CLOCK_TREE)] && $::env(VIEWS_CLOCK_TREE) ne ""} {
+    set clock_tree $::env(VIEWS_CLOCK_TREE)
+}
+puts "VIEWS clock tree [expr {$clock_tree ? {built} : {not built}}]"
+
+proc contents {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Parasitics and constraints of a timing session
+# The constraints take each port budget's reference pin from at_mean_arrival in the sign-off tool's sdc.tcl, which
+# measures the clock arrivals while the SDC is read, so the parasitics are loaded first. Without routing we estimate
+# them from placement, which is only good for trying the script out.
+proc timing_session {sdc} {
+    upvar #0 routed routed clock_tree clock_tree views views name name
+    if {$routed} {
+        set spef $views/$name.spef
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+        read_spef $spef
+        sta::set_path_divider /
+        report_parasitic_annotation
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
+    set ::clock_tree_built $clock_tree
+    read_sdc $sdc
+    if {$clock_tree} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
 lassign [evpn::m7_band] band_x1 band_y1 band_x2 band_y2
 set die [$block getDieArea]
 
 if {$step eq "layout"} {
 
     # Earlier views
-    # Every view is removed first, so that one which cannot be made now leaves no older file behind.
-    foreach file [glob -nocomplain $views/$name.* $views/${name}_*] {
+    # Every view and work file is removed first, so that one which cannot be made now leaves no older file behind.
+    foreach file [glob -nocomplain $views/$name.* $views/${name}_* $views/tv_sensor* $work/${name}_*] {
         file delete $file
     }
 
@@ -63,12 +105,9 @@ if {$step eq "layout"} {
         puts "VIEWS no GDS at $::env(VIEWS_GDS)"
     }
 
-    # Constraints
+    # Timing view constraints
     # The timing views are written from func.sdc without its driving cells and port loads. write_timing_model counts
     # the clock port's driver and the output ports' set_load into every arc, and the chip adds its own again.
-    foreach mode {func shift} {
-        file copy $::env(PROJECT_DIR)/constraints/$mode.sdc $views/${name}_$mode.sdc
-    }
     set source [open $::env(PROJECT_DIR)/constraints/func.sdc]
     set model [open $work/timing_model.sdc w]
     foreach line [split [read -nonewline $source] \n] {
@@ -175,24 +214,7 @@ if {$step eq "layout"} {
 
 } elseif {$step in {slow typical fast}} {
 
-    # Constraints and parasitics
-    # Without routing we estimate from placement with ideal clocks, which is only good for trying the script out.
-    if {$routed} {
-        set spef $views/$name.spef
-        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-        read_spef $spef
-        sta::set_path_divider /
-        report_parasitic_annotation
-    } else {
-        source $::env(PLATFORM_DIR)/setRC.tcl
-    }
-    set ::clock_tree_built $routed
-    read_sdc $work/timing_model.sdc
-    if {$routed} {
-        set_propagated_clock [all_clocks]
-    } else {
-        estimate_parasitics -placement
-    }
+    timing_session $work/timing_model.sdc
 
     # Timing view
     # write_timing_model sets the SDC's derates aside, so the views carry no OCV and the chip adds its own.
@@ -241,6 +263,36 @@ if {$step eq "layout"} {
     puts -nonewline $channel $text
     close $channel
 
+} elseif {$action eq "resolve"} {
+
+    # Mode constraints, budgets resolved
+    # The SDC view is what write_sdc gives once at_mean_arrival has chosen the reference pins, so that a timing tool
+    # reads it without the sign-off installation. Sign-off loads one corner a session, and the register nearest the
+    # mean arrival differs between corners, so each corner gets a view of its own.
+    timing_session $::env(PROJECT_DIR)/constraints/$mode.sdc
+    write_sdc -no_timestamp $work/${name}_${mode}_${corner}_resolved.sdc
+    file copy -force $work/${name}_${mode}_${corner}_resolved.sdc $views/${name}_${mode}_$corner.sdc
+
+} elseif {$action eq "readback"} {
+
+    # SDC view alone
+    set view $views/${name}_${mode}_$corner.sdc
+    if {![file exists $view]} {
+        puts "VIEWS FAIL: no SDC view $view"
+        exit 1
+    }
+    if {[regexp {(?:^|[\n;\[\{])\s*source\s} [contents $view]]} {
+        puts "VIEWS FAIL: $view sources another file"
+        exit 1
+    }
+    read_sdc $view
+    if {[info commands at_mean_arrival] ne ""} {
+        puts "VIEWS FAIL: reading $view defined at_mean_arrival"
+        exit 1
+    }
+    puts "VIEWS [file tail $view] read without source or at_mean_arrival"
+    write_sdc -no_timestamp $work/${name}_${mode}_${corner}_readback.sdc
+
 } elseif {$step eq "check"} {
 
     set failures 0
@@ -252,11 +304,66 @@ if {$step eq "layout"} {
         }
     }
 
-    proc contents {file} {
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        return $text
+    # Port delays of a write_sdc file as {port {record ...}}, with the delay lines not understood and the other commands
+    # A record holds direction, clock, clock edge, reference pin, min or max, rise or fall and value. A line without
+    # -min or -max, or without -rise or -fall, stands for both.
+    proc sdc_commands {text} {
+        set delays [dict create]
+        set unparsed {}
+        set others {}
+        foreach line [split [string map [list "\\\n" " "] $text] \n] {
+            if {![regexp {^set_(input|output)_delay (\S+) (.*)$} $line -> direction value options]} {
+                if {![regexp {^\s*(#|$)} $line]} {
+                    lappend others $line
+                }
+                continue
+            }
+            set clock ""
+            set clock_edge rise
+            set reference ""
+            set port ""
+            set sides {}
+            set transitions {}
+            set understood [string is double -strict $value]
+            while {$understood && $options ne ""} {
+                if {[regexp {^-clock \[get_clocks \{([^\}]*)\}\]\s*(.*)$} $options -> clock options]} {
+                } elseif {[regexp {^-reference_pin \[get_pins \{([^\}]*)\}\]\s*(.*)$} $options -> reference options]} {
+                } elseif {[regexp {^\[get_ports \{([^\}]*)\}\]\s*(.*)$} $options -> port options]} {
+                } elseif {[regexp {^-clock_fall\M\s*(.*)$} $options -> options]} {
+                    set clock_edge fall
+                } elseif {[regexp {^-(min|max)\M\s*(.*)$} $options -> side options]} {
+                    lappend sides $side
+                } elseif {[regexp {^-(rise|fall)\M\s*(.*)$} $options -> transition options]} {
+                    lappend transitions $transition
+                } elseif {[regexp {^-add_delay\M\s*(.*)$} $options -> options]} {
+                } else {
+                    set understood 0
+                }
+            }
+            if {!$understood || $port eq ""} {
+                lappend unparsed $line
+                continue
+            }
+            foreach side [expr {[llength $sides] ? $sides : {min max}}] {
+                foreach transition [expr {[llength $transitions] ? $transitions : {rise fall}}] {
+                    dict lappend delays $port [list $direction $clock $clock_edge $reference $side $transition \
+                        [format %.4f $value]]
+                }
+            }
+        }
+        return [list $delays $unparsed $others]
+    }
+
+    proc differing_ports {expected found} {
+        set ports {}
+        foreach port [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+            set want [expr {[dict exists $expected $port] ? [lsort [dict get $expected $port]] : {}}]
+            set have [expr {[dict exists $found $port] ? [lsort [dict get $found $port]] : {}}]
+            if {$want ne $have} {
+                lappend ports $port
+            }
+        }
+        return $ports
     }
 
     # Clock-to-output of each output at a load, the later of rise and fall, empty where no clock launches it
@@ -305,8 +412,13 @@ if {$step eq "layout"} {
     }
 
     # Views present
-    set expected [list $name.gds $name.lef $name.v ${name}_func.sdc ${name}_shift.sdc $name.spef ${name}_slow.lib \
-        ${name}_typical.lib ${name}_fast.lib tv_sensor.lef tv_sensor_ss.lib tv_sensor_tt.lib tv_sensor_ff.lib tv_sensor.sv]
+    set expected [list $name.gds $name.lef $name.v $name.spef ${name}_slow.lib ${name}_typical.lib ${name}_fast.lib \
+        tv_sensor.lef tv_sensor_ss.lib tv_sensor_tt.lib tv_sensor_ff.lib tv_sensor.sv]
+    foreach mode {func shift} {
+        foreach corner {slow typical fast} {
+            lappend expected ${name}_${mode}_$corner.sdc
+        }
+    }
     set missing {}
     foreach file $expected {
         if {![file exists $views/$file] || [file size $views/$file] == 0} {
@@ -451,13 +563,72 @@ if {$step eq "layout"} {
             "$physical physical-only cells, $sensors sensor, $rams SRAMs"
     }
 
-    # Constraints
+    # SDC views against the resolved constraints
+    # The view's own text is compared as well as its read-back, because OpenSTA keeps one reference pin for a port and
+    # clock edge, and a -min line's pin is lost to the -max line's when they differ.
     foreach mode {func shift} {
-        if {[file exists $views/${name}_$mode.sdc]} {
-            result sdc_$mode [expr {[contents $views/${name}_$mode.sdc] eq [contents $::env(PROJECT_DIR)/constraints/$mode.sdc]}] \
-                "copy of constraints/$mode.sdc"
+        foreach corner {slow typical fast} {
+            set item sdc_${mode}_$corner
+            set view $views/${name}_${mode}_$corner.sdc
+            set resolved $work/${name}_${mode}_${corner}_resolved.sdc
+            set readback $work/${name}_${mode}_${corner}_readback.sdc
+            set absent [lmap file [list $view $resolved $readback] {expr {[file exists $file] ? [continue] : [file tail $file]}}]
+            if {[llength $absent]} {
+                result $item 0 "not written: [join $absent {, }]"
+                continue
+            }
+            lassign [sdc_commands [contents $resolved]] constraints unparsed others
+            set count 0
+            dict for {port records} $constraints {
+                incr count [llength $records]
+            }
+            set differing {}
+            set port_counts {}
+            set command_counts {}
+            set commands_differing 0
+            foreach {source file} [list text $view "read back" $readback] {
+                lassign [sdc_commands [contents $file]] found($source) unparsed_view others_view
+                lappend unparsed {*}$unparsed_view
+                set ports [differing_ports $constraints $found($source)]
+                set changed [lmap line $others {expr {$line in $others_view ? [continue] : $line}}]
+                set added [lmap line $others_view {expr {$line in $others ? [continue] : $line}}]
+                lappend port_counts "[llength $ports] in the $source"
+                lappend command_counts "[expr {[llength $changed] + [llength $added]}] in the $source"
+                incr commands_differing [expr {[llength $changed] + [llength $added]}]
+                foreach line [lrange [concat $changed $added] 0 2] {
+                    puts "VIEWS $item command differs in the $source: $line"
+                }
+                set differing [lsort -unique [concat $differing $ports]]
+            }
+            result $item [expr {$count > 0 && ![llength $differing] && !$commands_differing && ![llength $unparsed]}] \
+                "$count port delays at [dict size $constraints] ports, [llength $others] other commands,\
+                [llength $unparsed] lines not understood, differing commands [join $command_counts { and }],\
+                differing ports [join $port_counts { and }]: [join [lrange $differing 0 4] {, }]"
+            foreach port [lrange $differing 0 2] {
+                foreach {source records} [list resolved $constraints text $found(text) "read back" $found(read back)] {
+                    set port_records [expr {[dict exists $records $port] ? [dict get $records $port] : "none"}]
+                    puts "VIEWS $item $port, $source: [join $port_records {; }]"
+                }
+            }
+            foreach line [lrange $unparsed 0 2] {
+                puts "VIEWS $item not understood: $line"
+            }
+
+            # Reference pins by clock
+            set references [dict create]
+            dict for {port records} $constraints {
+                foreach record $records {
+                    dict set references [lindex $record 1] [lindex $record 3] 1
+                }
+            }
+            dict for {clock pins} $references {
+                set listed [lmap pin [dict keys $pins] {expr {$pin eq "" ? "none" : $pin}}]
+                puts "VIEWS $item $clock reference pins: [join $listed {, }]"
+            }
         }
     }
+
+    # Timing view constraints
     set model [contents $work/timing_model.sdc]
     set port_settings [regexp -all -line {^\s*(set_driving_cell|set_load)\M} $model]
     result timing_model_sdc [expr {$port_settings == 0 && [regexp -all {create_clock} $model] == 3}] \
