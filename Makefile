@@ -217,10 +217,12 @@ VIEWS_STEPS ?= layout slow typical fast $(VIEWS_SDC_STEPS) check
 # Empty: clocks are propagated when the database is routed. 1 propagates them on a clock tree or global route trial.
 VIEWS_CLOCK_TREE ?=
 VIEWS_LOG ?= views
+# The sign-off run whose constraints, as its sessions read them, the SDC views must match
+VIEWS_SIGNOFF ?= $(SIGNOFF_RUN)
 views:
 	for step in $(VIEWS_STEPS); do \
 	  VIEWS_STEP=$$step VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
+	    VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) VIEWS_SIGNOFF=$(abspath $(VIEWS_SIGNOFF)) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$$step || exit 1; \
 	done
 

@@ -628,6 +628,45 @@ if {$step eq "layout"} {
         }
     }
 
+    # SDC views against sign-off's constraints
+    # Sign-off writes the constraints as its own session of each mode and corner read them (effective.sdc, in ns), on
+    # its own extraction. Each view's port delays must equal those, to 0.01 ps.
+    set signoff_dir $::env(VIEWS_SIGNOFF)
+    foreach mode {func shift} {
+        foreach {corner label} {slow SS typical TT fast FF} {
+            set item signoff_${mode}_$corner
+            set view $views/${name}_${mode}_$corner.sdc
+            set signed $signoff_dir/timing/$mode/$label/effective.sdc
+            set absent [lmap file [list $view $signed] {expr {[file exists $file] ? [continue] : $file}}]
+            if {[llength $absent]} {
+                result $item 0 "not found: [join $absent {, }]"
+                continue
+            }
+            foreach {source file scale} [list view $view 1.0 signoff $signed 1000.0] {
+                lassign [sdc_commands [contents $file]] records unread_lines
+                set port_delays($source) [dict map {port port_records} $records {
+                    lmap record $port_records {lreplace $record end end [format %.2f [expr {[lindex $record end] * $scale}]]}
+                }]
+                set unread($source) [llength $unread_lines]
+            }
+            set count 0
+            dict for {port records} $port_delays(signoff) {
+                incr count [llength $records]
+            }
+            set ports [differing_ports $port_delays(signoff) $port_delays(view)]
+            result $item [expr {$count > 0 && ![llength $ports] && !$unread(view) && !$unread(signoff)}] \
+                "$count port delays at [dict size $port_delays(signoff)] ports in [file tail [file dirname $signed]],\
+                lines not understood $unread(signoff) in sign-off's and $unread(view) in the view, differing ports\
+                [llength $ports]: [join [lrange $ports 0 4] {, }]"
+            foreach port [lrange $ports 0 2] {
+                foreach source {signoff view} {
+                    set port_records [expr {[dict exists $port_delays($source) $port] ? [dict get $port_delays($source) $port] : "none"}]
+                    puts "VIEWS $item $port, $source: [join $port_records {; }]"
+                }
+            }
+        }
+    }
+
     # Timing view constraints
     set model [contents $work/timing_model.sdc]
     set port_settings [regexp -all -line {^\s*(set_driving_cell|set_load)\M} $model]
