@@ -7,13 +7,12 @@ block of 418 x 375 um and placed eight times on the chip, once per pipeline. It 
 VDD and VSS from the chip's grid on its M9 straps, and its own sensor supply VDDA from a dedicated bump. It leaves the
 middle third of M7 free over its whole height for the chip's buses.
 
-The views the chip receives are release 1.1's (commit ``eb423f4``): ``make views`` on run f20's signed-off database
-(runs/f20_port_buffers_at_pins.rst), on which ``signoff run --release`` passed at that commit
-(runs/f21_release_1_1.rst). Release 1.1 differs from release 1.0 (run f17e, runs/f17_marker_box_route.rst) in one
-step of the clock tree stage, which moves each output port's buffer to its pin; the floorplan, pins, grid, scan
-chains and constraints are those of release 1.0. The clock figures and the views' figures below are f20's; other
-figures name their run: f20, f17e, run f15 (runs/f15_band_grid_signoff.rst) or run f11
-(runs/f11_clean_signoff.rst), which had the same floorplan, pins and grid.
+The views the chip receives come from ``make views`` on run f22's signed-off database (runs/f22_failed_list.rst).
+f22 carries the RTL's one change since the freeze, the failed list emptied by software's MAC table writes, and SDC
+views that a timing tool reads alone. Its floorplan, pins, grid, scan chains and constraints are those of releases
+1.0 and 1.1, and the clock tree stage moves each output port's buffer to its pin as in release 1.1. The clock figures
+and the views' figures below are f22's. Other figures name their run: f22, run f15 (runs/f15_band_grid_signoff.rst)
+or run f11 (runs/f11_clean_signoff.rst), which had the same floorplan, pins and grid.
 
 Outline and pins
 ================
@@ -279,9 +278,9 @@ Hold uncertainty is 8 ps on every clock.
 The insertion delay of a clock is its mean arrival at the registers it reaches, counted from the block pin. The
 Liberty views carry each clock's insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
 pin, so the chip's tree can balance the block's registers against its own. The figures below are the mean, least
-and greatest register arrivals in sign-off's functional timing of f20's final database, release 1.1 (its
-per-register clock arrivals at each corner in build/signoff/pb/timing/func/*/sta.tsv, 10,748 registers on ``clk``,
-329 on ``axi_clk`` and 33 on ``sensor_clk``).
+and greatest register arrivals in sign-off's functional timing of run f22's final database (its per-register clock
+arrivals at each corner in the sign-off run's timing/func/*/sta.tsv, 10,748 registers on ``clk``, 329 on
+``axi_clk`` and 33 on ``sensor_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -292,28 +291,27 @@ per-register clock arrivals at each corner in build/signoff/pb/timing/func/*/sta
      - TT
      - FF
    * - ``clk``
-     - 428.1 ps (413.3 to 458.0)
-     - 334.3 ps (321.1 to 363.2)
-     - 281.6 ps (268.9 to 309.2)
+     - 398.2 ps (381.1 to 433.6)
+     - 308.8 ps (294.0 to 340.9)
+     - 258.6 ps (244.8 to 288.2)
    * - ``axi_clk``
-     - 426.1 ps (408.9 to 432.3)
-     - 319.9 ps (303.5 to 325.6)
-     - 258.5 ps (242.3 to 263.9)
+     - 401.8 ps (384.4 to 414.1)
+     - 301.4 ps (284.1 to 313.7)
+     - 243.5 ps (226.0 to 256.0)
    * - ``sensor_clk``
-     - 192.9 ps (187.6 to 232.1)
-     - 143.8 ps (139.1 to 173.5)
-     - 117.2 ps (112.6 to 140.9)
+     - 192.3 ps (187.5 to 231.8)
+     - 143.0 ps (138.8 to 173.0)
+     - 116.2 ps (112.2 to 140.4)
 
 The greatest ``sensor_clk`` arrivals are those of two reset synchronizer flops at the south edge, which the ECO
-round gives a clock repeater of their own (about 30 ps later than any other at SS). The spread of arrivals at the
+round gives a clock repeater of their own (about 38 ps later than any other at SS). The spread of arrivals at the
 port registers of each clock was 11.2 to 20.9 ps at SS in f11.
 
 ``clk`` and ``axi_clk`` are timed together as synchronous clocks. The ``axi_clk`` tree reaches far fewer registers
 and comes out shallower, so after the trees are built, ``flow/cts_tree.tcl`` puts ``BUFx4_ASAP7_75t_L`` buffers at
 the ``axi_clk`` root, one at a time, until the mean register arrival of ``axi_clk`` at the slow corner is less than
 15 ps earlier than that of ``clk``. In f11 this took 9 buffers, and after routing the two means at SS were 7.5 ps apart.
-In sign-off's timing of f20, ``axi_clk`` arrives 2.0 ps before ``clk`` on average at SS and 23.1 ps before it at FF
-(f15: 5.1 and 25.6 ps),
+In sign-off's timing of f22, ``axi_clk`` arrives 3.6 ps after ``clk`` on average at SS and 15.1 ps before it at FF,
 since sign-off extracts the routed trees while the balance was set on estimated wires. Port skew passes at every
 corner. The AXI
 ports therefore get their own clock at the boundary rather than a clock divided inside the block.
@@ -466,9 +464,7 @@ Hand-off views
 ``make views`` writes every view into ``build/views`` from the routed database, with each step in an OpenROAD session
 of its own. The Liberty views are written at three corners, one corner a session, because with several corners
 loaded ``write_timing_model`` gave the fast view the slow clock-to-output. A last step reads every view back and
-checks it (below). On f20's database, release 1.1, every check passed (``VIEWS PASS``); on f15's second-round
-database and on f17e's, release 1.0, every check passed but the one of the arcs against the block's own timing, which
-failed on 31 outputs (below).
+checks it (below). On f22's database every check passed (``VIEWS PASS``).
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +510,11 @@ them no clock arc.
 
 Each port budget in ``constraints/`` is set against the register clock pin nearest its clock's mean arrival, so that
 the budget moves with the clock tree. The pin is chosen when the file is read, by a Tcl helper of the sign-off
-installation, and with one corner loaded it differs between corners (for ``clk``, a learn queue register at SS, an
-update engine register at TT). So every view gives each budget as ``-clock CLOCK -reference_pin PIN`` with the pin
+installation, and with one corner loaded it differs between corners (for ``clk`` in f22, an ARP lookup register
+at SS and FF and an update engine register at TT). So every view gives each budget as ``-clock CLOCK -reference_pin PIN`` with the pin
 that its corner's session chose, and the chip should time each corner with its own file. The files hold times in ps
 and capacitances in fF without a ``set_units`` line, as the ASAP7 cell libraries do. Pins are named flat, as in the
-netlist (``u_learn_queue.failed_entry_key[248]$_DFFE_PP_/CLK`` is an escaped identifier there), and the exceptions'
+netlist (``u_arp_lookup.s4_raw[221]$_DFF_P_/CLK`` is an escaped identifier there), and the exceptions'
 reasons, which are comments in ``constraints/``, are not carried over.
 
 The check step reads each view back: the GDS is a copy of the final one, the LEF has 456 signal pins and the three
@@ -527,18 +523,17 @@ every port and VDD, VSS and VDDA as power pins, the slow view is nowhere earlier
 design, and the netlist holds the SRAMs and the sensor and no physical-only cell. Each SDC view is read in a session
 of its own corner without the sign-off installation (it may hold no ``source`` command), and its port delays (port,
 clock, edge, reference pin, minimum or maximum, rise or fall, value) and its other commands, as written and as read
-back, must equal those of ``constraints/`` resolved in that corner's session. ``make views-sdc-bad`` shows the check
+back, must equal those of ``constraints/`` resolved in that corner's session, and its port delays must equal those of
+the constraints as the sign-off run's own session of that mode and corner read them. In f22 all six views passed,
+with 1,796 port delays at 449 ports each. ``make views-sdc-bad`` shows the check
 failing on a view with one delay 1 ps later and on one with a reference pin of the wrong clock. Each Liberty's clock-to-output of
 every clocked output at 10 fF is also held against the block's own arrival at that port in the same session, from
-the arc's clock and without derates, to within 2 ps. In release 1.1 (f20) all 221 clocked outputs meet that at SS,
-TT and FF, the view at most +0.02 ps from the block's own timing (``mac_rsp_valid`` at 10 fF: 621.0 ps at SS,
-478.5 ps at TT, 394.9 ps at FF). In release 1.0 (f15 and f17e) 190 of them met it at SS and TT and 191 at FF; the
-others were outputs of ``axi_rdata`` (-17.1 to +10.9 ps against the block's own timing at SS, -10.6 to +10.8 ps at
-TT, -7.2 to +11.1 ps at FF) and ``sensor_trip`` (-4.5 ps at SS), whose port buffers sat 71 to 148 um from their
-pins, so that the port wire carried up to 75 ps of the path at SS, which a Liberty arc into a lumped load does not
-model. Release 1.1's clock tree stage moves each such buffer to its pin (103 buffers). A chip still built on release
-1.0's views should time those outputs with 20 ps of margin on the view's clock-to-output, or from the block's
-netlist and SPEF.
+the arc's clock and without derates, to within 2 ps. In f22 all 221 clocked outputs meet that at SS, TT and FF,
+the view at most +0.02 ps from the block's own timing (``mac_rsp_valid`` at 10 fF: 625.0 ps at SS, 469.0 ps at TT,
+379.5 ps at FF). A Liberty arc into a lumped load leaves out the resistance of a wire between the port's buffer and
+its pin, so the clock tree stage moves each output port's buffer to its pin (103 buffers in f22). A chip still built
+on release 1.0's views, where those buffers sat up to 148 um away, should time the ``axi_rdata`` outputs and
+``sensor_trip`` with 20 ps of margin on the view's clock-to-output, or from the block's netlist and SPEF.
 
 Sensor views
 ============
@@ -591,13 +586,8 @@ Some of the block's figures rest on views that are not characterized, so they ar
   window, 1.5 ns setup, 0.3 ns hold and 0.4 mW), not from characterization. When the sensor team delivers its own
   views, the chip should use them, and the sensor interface must be timed again.
 * Power and IR drop take the SRAMs' and the sensor's power only from their Liberty and the assumed figures (0.8 mW
-  for each notice SRAM and 0.4 mW for the sensor), so the 92.9 mW and the drops are estimates.
+  for each notice SRAM and 0.4 mW for the sensor), so the 92.5 mW and the drops are estimates.
 
-Release 1.0 (f17e) and release 1.1 (f20) both passed every sign-off check with nothing pending. Release 1.1: setup
-+25.7 ps at SS, hold +4.9 ps at FF, no slew or capacitance miss, no router marker, DRC, LVS, the static drop (VDD
-2.22%, VSS 2.46%, VDDA 1.14%), every functional check, and views whose arcs agree with the block's own timing at
-every corner. Release 1.0: setup +15.1 ps at SS, hold +0.3 ps at FF, the same drops, and view arcs of the
-``axi_rdata`` outputs and ``sensor_trip`` off by up to 17.1 ps (Hand-off views, above). Release 1.1's figures come
-from f20's database, built by the flow of commit ``ac8450d`` with the output buffers' setting given on make's
-command line; the whole ``make signoff`` from a clean checkout of ``eb423f4``, where the setting is the default, had
-not ended when these notes were written (runs/f21_release_1_1.rst).
+Run f22 passed every sign-off check with nothing pending: setup +17.2 ps at SS, hold +3.8 ps at FF, no slew or
+capacitance miss, no router marker, DRC in the sampled windows, LVS, the static drop (VDD 2.29%, VSS 2.57%, VDDA
+1.14%), every functional check, and views whose arcs agree with the block's own timing at every corner.

@@ -201,9 +201,9 @@ the specification accepts. Edges are counted on the reset's own clock, edge 1 be
 Results
 =======
 
-The last whole sign-off run is f17e (runs/f17_marker_box_route.rst), on the signed-off database of the last
-repairs, with the testbench of commit ``f030927`` (the same testbench as ``2183508`` and ``26fd19f``); it passed. The
-figures in the resets table come from f15's bench check, which ran the same testbench on the same RTL.
+The last whole sign-off run is f22's (runs/f22_failed_list.rst), on the signed-off database of the last repairs, with
+the testbench of commit ``d67d1f2``, and it passed. The figures in the resets table come from f15's bench check, on
+the RTL before the failed-list change. f22's bench check passed the same runs, and their figures were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +213,25 @@ figures in the resets table come from f15's bench check, which ran the same test
      - Run
      - Result
    * - sign-off bench
-     - f15 and f17e
+     - f22
      - pass, 14 of 14 items, 7.0 MAC and 7.0 ARP lookups per 8 cycles, latency 8 in every run
    * - sign-off gatesim (all nine runs on the synthesized and the final netlist)
-     - f15 and f17e
+     - f22
      - pass, 18 of 18 items
    * - sign-off coverage and mutants
-     - f15 and f17e
+     - f22
      - pass: lines 100%, branches 99.7% (one branch of rtl/update_engine.sv not taken), 29 of 30 drawn mutants
        caught (96.7%) and 20 of 20 control mutants
    * - ``make scan-shift`` on the final netlist and ``make four-state`` on the RTL, with their bad cases
-     - f15 and f17e
+     - f22
      - pass, 16 chains of 11,093 flops, every bad case failed as it must
    * - ``make bench-window-bad``
-     - f15 and f17e (``make signoff-bad``) and CI
+     - f22 (``make signoff-bad``) and CI
      - pass: the RTL meets the window (edge 22), and the two patched copies fail the window check alone (edges 38
        and 5)
+   * - ``make bench-failed-list-bad``
+     - f22 (``make signoff-bad``) and CI
+     - pass: the RTL passes test ``learn``, and the patched copy fails all three failed-list cases (9 errors in all)
    * - ``make model``
      - model/FINDINGS.rst
      - no error in either model
