@@ -38,3 +38,6 @@ f20,6_final,25.7,0.0,4.9,,0,9253.5,53.1,"make signoff NUM_CORES=12 OUTPUT_BUFFER
 f20r,6_final,25.7,0.0,4.9,,0,9253.5,53.1,signoff run --release at 6060123 on f20's database: SIGNOFF PASS (29 passed; record 18 of 18); meets the release bars; not a release (setting off by default)
 f21r,6_final,25.7,0.0,4.9,,0,9253.5,53.1,"signoff run --release at eb423f4 (OUTPUT_BUFFERS_AT_PINS on by default) on f20's database: SIGNOFF PASS (29 passed; record 18 of 18 against f17e's record); release 1.1"
 t21-eco-held,5_9_eco,,,,,2,,,"make -o final eco ECO_VARIANT=eco_held ECO_REROUTE=held NUM_CORES=3 at 1c3afc1 on f20's routed base variant: f20's repairs (438 nets, 70497 cells); held route of 703 nets (265 kept nets over 219 touched cells) among 60014 held, round 0 in 2 h 36 min at 3 threads (cpu 6 h 20 min against 17 h 9 min for f20's whole-block route) to 2 markers at the sensor keep-out (V4 cut short, M3 spacing); round 1 stopped for memory; off by default"
+t22-views,5_1_grt,,,,,,,,"make views VIEWS_CLOCK_TREE=1 NUM_CORES=3 at 29f588a on f22's global-routed database: six SDC views (1,796 port delays at 449 ports each) read back alone and equal to their corner's resolved constraints; the reference pins of clk and sensor_clk differ between SS, TT and FF; make views-sdc-bad failed the check at arp_req_ip[0] for both bad copies"
+f22a,6_final,,,,0,2,,,"make signoff NUM_CORES=12 at 5eef21a (failed list emptied by software's MAC table writes) from an empty build/ on a new machine, sign-off run at 08c4421: drc failed, M4.S.2 (40 nm) between the held route's changed net net18599 and the kept net net17353 at (297.90, 205.07) um; stopped during the routing check"
+f22,6_final,17.2,0.0,3.8,0,0,9202.8,53.1,"f22a carried on at d67d1f2 (the spot in flow/eco_final_avoid.txt, last repairs again): SIGNOFF PASS (28 passed; record written to runs/signoff.csv), pending empty, own checks and bad cases passed; make views: VIEWS PASS with the SDC views read alone and equal to sign-off's constraints at every mode and corner"
