@@ -7,7 +7,8 @@ block of 418 x 375 um and placed eight times on the chip, once per pipeline. It 
 VDD and VSS from the chip's grid on its M9 straps, and its own sensor supply VDDA from a dedicated bump. It leaves the
 middle third of M7 free over its whole height for the chip's buses.
 
-The views the chip receives come from ``make views`` on run f22's signed-off database (runs/f22_failed_list.rst).
+The views the chip receives are release 1.2's (commit ``94f59d6``): ``make views`` on run f22's signed-off database
+(runs/f22_failed_list.rst), on which ``signoff run --release`` passed at that commit.
 f22 carries the RTL's one change since the freeze, the failed list emptied by software's MAC table writes, and SDC
 views that a timing tool reads alone. Its floorplan, pins, grid, scan chains and constraints are those of releases
 1.0 and 1.1, and the clock tree stage moves each output port's buffer to its pin as in release 1.1. The clock figures
