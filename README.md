@@ -108,8 +108,9 @@ Open:
 - The last repairs' held route checks its new wires against the held ones with the router's own rules only. Sign-off
   found such a pair twice, an M3 corner spacing in f17 and an M4 line-end spacing in f22, and each spot is kept
   free in flow/eco_final_avoid.txt from then on. Pairs outside sign-off's sampled DRC windows (320 of 1,596) would
-  not be seen. Both entries name their run's nets, and they stay in the list, since each box keeps the held route off
-  only a few tens of nanometres of one track.
+  not be seen. The f17 entry names that run's nets, and f22's layout may not need it, but it stays in the list and
+  in the build, because f22's last repairs were routed with it and each box keeps the held route off only a few
+  tens of nanometres of one track.
 - The ECO round routes the whole block again (50 min in f22), since an incremental route stopped on pins of
   untouched nets. A held route of the round (`ECO_REROUTE=held`, off; tried at `1c3afc1` on f20's database) converged
   in 37% of the cpu time to 2 markers at the sensor keep-out, and its second round was not finished
