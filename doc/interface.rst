@@ -1058,9 +1058,9 @@ the clocks are synchronous, and acts on it in every ``clk`` cycle in which the c
 * Neither completion is reported. CODE is held at NONE and WAY, BUCKET and ``RESULT`` at 0, and they keep these
   values until the next command completes.
 
-When the AXI logic leaves reset, ``CMD_STATUS`` therefore reads 0 (BUSY 0, CODE NONE). If both resets overlap, the
-reset whose logic leaves reset last (edge 5 of its own clock) decides, so ``CMD_STATUS`` reads 0x8 when that is the
-core reset.
+When the AXI logic leaves reset, ``CMD_STATUS`` therefore reads 0 (BUSY 0, CODE NONE). If both resets overlap,
+``CMD_STATUS`` reads 0 when the core logic leaves reset at least two ``clk`` edges before the AXI logic does (each at
+edge 5 of its own clock), and 0x8 otherwise.
 
 Because ``CTRL`` returns to 0x1 and ``AGE_INTERVAL`` to 0, learning stays on and aging stops until software writes the
 interval again. ``SENSOR_CTRL`` returns to 0, and the next settings round turns the sensor off. ``SENSOR_STATUS``

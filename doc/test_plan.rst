@@ -248,7 +248,8 @@ Not covered
 * After an AXI reset the specification lets ``sensor_trip`` take 22 ``sensor_clk`` cycles to fall. ``resets_axi``
   allows 40 and checks it in the first of its 20 resets only.
 * Overlapping core and AXI resets are run only at start-up, where the AXI reset ends first. The case in which the
-  AXI reset ends last, with ``CMD_STATUS`` then reading 0, is not run.
+  core logic leaves reset at least two ``clk`` edges before the AXI logic, with ``CMD_STATUS`` then reading 0, is not
+  run.
 * No run holds a request port valid in every cycle for a long stretch. The specification says that every answer
   stays right and that learns, aging and commands wait for the next idle slot.
 * The testbench and the model are built at ``MAC_WAYS`` = 5 only.

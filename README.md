@@ -115,8 +115,6 @@ Open:
   untouched nets. A held route of the round (`ECO_REROUTE=held`, off; tried at `1c3afc1` on f20's database) converged
   in 37% of the cpu time to 2 markers at the sensor keep-out, and its second round was not finished
   (runs/f21_release_1_1.rst).
-- The interface specification does not say which reset decides `CMD_STATUS` when the core and the AXI logic leave
-  reset at the same `clk` edge, which the aligned clocks allow. This was found in reading and has not been run.
 
 ## Use
 
